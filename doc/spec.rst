@@ -1,0 +1,394 @@
+.. ============================================================================
+.. spec.rst : SLOPE-T1 block coder specification
+.. ============================================================================
+
+=======================================
+SLOPE-T1 Tier-1 Block Coder
+=======================================
+
+1. Design
+=========
+
+SLOPE-T1 is the tier-1 block coder of a volumetric JPEG 2000 (Part 10)
+hyperspectral compressor. It codes code-blocks of 16 (x) by 16 (y) by 8 (z)
+quantized wavelet coefficients into one terminated codeword segment for each
+coding pass, and emits a record for each pass and for each block. The block
+is one flat design, top module ``slope_t1``, in the ASAP7 kit, with a 900 MHz
+core clock ``clk`` and a 100 MHz APB clock ``pclk``.
+
+The block contains a loader, ``NUM_LANES`` coding lanes, an output packer and
+an APB4 register block. Every lane codes one code-block at a time. Its context
+modeler scans the block once for each bit-plane, and the three passes of that
+bit-plane (significance propagation, magnitude refinement and cleanup) are
+coded concurrently by three arithmetic coders behind one scan front. The
+signals seen at the ports and registers are given in the interface
+specification (``doc/interface.rst``).
+
+2. Coding definition
+====================
+
+This section defines the coded stream exactly. The reference model
+(``model/slope_t1_model.py``) implements it as an encoder and a decoder.
+
+2.1 Code-block
+--------------
+
+A code-block holds 2048 coefficients ``c[z][y][x]``, with ``x`` and ``y``
+from 0 to 15 and ``z`` from 0 to 7. A coefficient is 16-bit sign-magnitude:
+bit 15 is the sign (1 is negative) and bits 14 to 0 are the magnitude ``m``.
+The sign of a zero magnitude is ignored.
+
+The top bit-plane ``t`` is the index of the highest set bit of the largest
+magnitude in the block. A block whose magnitudes are all zero has no coding
+pass. The number of zero bit-planes reported in the block record is ``14 - t``,
+or 15 for an all-zero block.
+
+2.2 Passes and options
+----------------------
+
+Bit-plane ``t`` is coded by one cleanup pass. Each lower bit-plane ``p`` from
+``t - 1`` down to 0 is coded by a significance pass (SP), a refinement pass
+(MRP) and a cleanup pass (CUP), in that order of pass index. A block therefore
+has ``1 + 3t`` passes, at most 43. The pass index ``n`` is 0 for the first
+cleanup pass and ``3k - 2``, ``3k - 1`` and ``3k`` for the SP, MRP and CUP of
+bit-plane ``t - k``.
+
+The coder uses these options of JPEG 2000 Part 1, extended to three
+dimensions.
+
+=========  ===================================================================
+Option     Meaning in this coder
+=========  ===================================================================
+RESET      Each pass starts all contexts from their initial states.
+RESTART    Each pass is terminated and forms its own codeword segment.
+CAUSAL     Neighbors in the row below the current stripe read as
+           insignificant.
+BYPASS     With the BYPASS configuration bit set, the SP and MRP of every
+           bit-plane ``p <= t - 4`` are raw-coded. Every CUP, and every pass
+           of the first four coded bit-planes, is arithmetic-coded.
+=========  ===================================================================
+
+2.3 Scan order
+--------------
+
+Every pass visits the coefficients in the same order: slice ``z`` from 0 to 7,
+then stripe ``s`` from 0 to 3 (rows ``4s`` to ``4s + 3``), then column ``x``
+from 0 to 15, then row ``y = 4s + j`` for ``j`` from 0 to 3. A stripe column
+is the four coefficients of one ``(z, s, x)``. A position ``a`` comes before
+``b`` (``a < b``) when ``a`` is visited first in this order.
+
+2.4 Neighbors
+-------------
+
+The neighbors of coefficient ``q = (x, y, z)`` are the two horizontal
+neighbors ``(x +- 1, y, z)``, the two vertical neighbors ``(x, y +- 1, z)``,
+the four diagonal neighbors ``(x +- 1, y +- 1, z)``, and the two co-located
+neighbors ``(x, y, z - 1)`` (previous slice) and ``(x, y, z + 1)`` (next
+slice). A neighbor outside the block is insignificant. Under CAUSAL, an
+in-slice neighbor with ``y >= 4s + 4``, where ``s`` is the stripe of ``q``,
+is insignificant.
+
+2.5 Significance seen by each pass
+----------------------------------
+
+For bit-plane ``p`` let ``S0(n)`` be 1 if coefficient ``n`` became significant
+in an earlier bit-plane, ``SPN(n)`` be 1 if it became significant in the SP of
+bit-plane ``p``, and ``CUN(n)`` be 1 if it became significant in the CUP of
+bit-plane ``p``. When pass ``P`` codes coefficient ``q``, a neighbor ``n`` is
+significant as follows.
+
+=====================  ======================================================
+Neighbor               Significant for pass P at q
+=====================  ======================================================
+next slice (z + 1)     ``S0(n)``, for every pass. With SLICE_CAUSAL set, 0.
+other, P = SP          ``S0(n) or (SPN(n) and n < q)``
+other, P = MRP         ``S0(n) or SPN(n)``
+other, P = CUP         ``S0(n) or SPN(n) or (CUN(n) and n < q)``
+=====================  ======================================================
+
+For the in-slice neighbors and the previous slice this is exactly what a
+sequential coder sees when it runs the whole SP, then the whole MRP, then the
+whole CUP. The next slice is seen as it stood at the start of the bit-plane,
+which lets all three passes run in one scan front. Because a neighbor with
+``n > q`` in the same slice is at most one column ahead or in the same stripe
+column, the front needs the SP results of one column ahead of the MRP and CUP.
+
+SLICE_CAUSAL is the option of the functional ECO. In the base revision the bit
+is reserved and reads as 0, and the reference model supports it from the
+start.
+
+2.6 Pass membership
+-------------------
+
+* The SP codes ``q`` if ``S0(q) = 0`` and its zero-coding context (2.7) in the
+  SP's view is not 0, that is, some neighbor, co-located ones included, is
+  significant.
+* The MRP codes ``q`` if ``S0(q) = 1``.
+* The CUP codes ``q`` if ``S0(q) = 0`` and the SP of the same bit-plane did not
+  code it.
+
+In the top bit-plane ``t`` every coefficient is coded by the cleanup pass.
+
+2.7 Zero-coding contexts
+------------------------
+
+Let ``h`` (0 to 2) and ``v`` (0 to 2) count the significant horizontal and
+vertical neighbors, and ``d`` the significant diagonal neighbors plus the
+significant co-located neighbors, capped at 4. The block header's band field
+selects the table. Bands LL and LH use the table below; band HL swaps ``h``
+and ``v``; band HH uses the second table.
+
+==========================  =======
+LL and LH (HL: swap h, v)   Context
+==========================  =======
+h = 2                       8
+h = 1, v >= 1               7
+h = 1, v = 0, d >= 1        6
+h = 1, v = 0, d = 0         5
+h = 0, v = 2                4
+h = 0, v = 1                3
+h = 0, v = 0, d >= 2        2
+h = 0, v = 0, d = 1         1
+h = 0, v = 0, d = 0         0
+==========================  =======
+
+===============================  =======
+HH                               Context
+===============================  =======
+d >= 3                           8
+d = 2, h + v >= 1                7
+d = 2, h + v = 0                 6
+d = 1, h + v >= 2                5
+d = 1, h + v = 1                 4
+d = 1, h + v = 0                 3
+d = 0, h + v >= 2                2
+d = 0, h + v = 1                 1
+d = 0, h + v = 0                 0
+===============================  =======
+
+2.8 Sign coding
+---------------
+
+When ``q`` becomes significant its sign is coded at once. Only the in-slice
+horizontal and vertical neighbors count, in the current pass's view. The
+horizontal contribution ``hc`` is the sum over significant horizontal
+neighbors of +1 (positive) or -1 (negative), clipped to -1..1, and ``vc``
+likewise for the vertical ones. The coded bit is the sign XOR the flip bit.
+
+======  ======  =======  ====
+hc      vc      Context  Flip
+======  ======  =======  ====
+1       1       13       0
+1       0       12       0
+1       -1      11       0
+0       1       10       0
+0       0       9        0
+0       -1      10       1
+-1      1       11       1
+-1      0       12       1
+-1      -1      13       1
+======  ======  =======  ====
+
+2.9 Refinement contexts
+-----------------------
+
+The MRP codes bit ``p`` of ``m``. The context is 16 if ``q`` was refined in an
+earlier bit-plane. Otherwise it is 15 if any of its ten neighbors (co-located
+ones included) is significant in the MRP's view, and 14 if none is.
+
+2.10 Cleanup and run-length mode
+--------------------------------
+
+At row ``j = 0`` of each stripe column the CUP enters run-length mode if all
+four coefficients of the column are CUP members and all four have
+zero-coding context 0 in the CUP's view before any of them is coded. In
+run-length mode one decision in context 17 (RL) says whether any of the four
+has bit ``p`` set. If not, the column is done. If so, the row ``i`` of the
+first one is coded as two decisions in context 18 (UNI), ``i >> 1`` and then
+``i & 1``. Coefficient ``i`` is then significant and its sign is coded (2.8);
+rows ``i + 1`` to 3 are coded normally.
+
+Otherwise every member of the column is coded normally: bit ``p`` in its
+zero-coding context and, if the bit is 1, its sign.
+
+2.11 Arithmetic coder
+---------------------
+
+Arithmetic-coded passes use the MQ coder of JPEG 2000 Part 1 (ITU-T T.800,
+Annex C), with its 47-state probability table, 19 contexts and the encoder
+procedures INITENC, ENCODE, RENORME and BYTEOUT. Every pass starts from
+INITENC and the initial states: state 0 with MPS 0 for every context except
+context 0 (state 4), context 17 (state 3) and context 18 (state 46).
+
+The pass ends with the FLUSH procedure of Annex C (SETBITS, two byte-outs).
+The dummy byte ahead of the segment is not part of it, and a last byte of
+0xFF is dropped. A pass in which no decision is coded has an empty segment.
+
+2.12 Raw coding
+---------------
+
+A raw-coded SP codes each member's bit ``p`` as a raw bit and, if it is 1,
+the sign bit as a second raw bit. A raw-coded MRP codes bit ``p`` of each
+member. Bits fill bytes from the most significant bit. A byte that follows a
+byte of 0xFF holds only seven bits, with its most significant bit 0. At the
+end of the pass a partial byte is padded with 0 bits and a last byte of 0xFF
+is dropped. A pass with no raw bit has an empty segment. A decoder reads
+0xFF for every byte past the end of a segment, in either coding.
+
+2.13 Coefficient state after a bit-plane
+----------------------------------------
+
+Each coefficient has four flags, held in the lane's flag array between
+bit-planes.
+
+===========  ================================================================
+Flag         Value after bit-plane p
+===========  ================================================================
+sig          1 if significant (``S0 or SPN or CUN``)
+refined      1 if any MRP up to and including bit-plane ``p`` coded it
+visited      1 if the SP of bit-plane ``p`` coded it
+sign         the sign bit, once significant
+===========  ================================================================
+
+A slice that has already been coded in bit-plane ``p`` is read back with
+``S0 = sig and refined``, ``SPN = sig and visited and not refined`` and
+``CUN = sig and not visited and not refined``. A slice that has not yet been
+coded in bit-plane ``p`` holds ``S0 = sig``. In the top bit-plane the flags of
+the current and the next slice read as zero, since the array is not cleared
+between blocks; those of the previous slice were written in that bit-plane.
+
+2.14 Distortion estimate
+------------------------
+
+Each pass reports the sum ``S`` of one term for each coefficient that it
+codes. Let ``f`` be the seven bits of ``m`` from bit ``p`` down to bit
+``p - 6``, with bits below 0 read as 0 (so ``f = (m << 6) >> p``, masked to 7
+bits).
+
+* A coefficient that becomes significant in the pass adds ``192 f - 9216``.
+* A coefficient refined in the pass adds ``64 f - 5120`` if bit ``p`` is 1,
+  and ``3072 - 64 f`` if it is 0.
+* A coefficient coded without becoming significant adds 0.
+
+``S`` is a 26-bit two's complement number. It estimates the reduction of
+squared error in units of ``2^(2p - 12)``: the term is the squared error of
+the old reconstruction minus that of the new one, with the midpoint of each
+interval as the reconstruction, on the seven-bit window.
+
+2.15 Decisions and throughput
+-----------------------------
+
+A decision is one arithmetic-coded bit or one raw bit. A coefficient takes
+one magnitude decision in each bit-plane from its top one down, one sign
+decision, and at most half a decision more from run-length mode (one RL
+decision shared by four coefficients plus two UNI decisions). With 15
+bit-planes a coefficient takes at most 15 + 1 + 0.5 = 16.5 decisions. An
+average of 18 decisions a sample cannot occur with 16-bit coefficients, so
+both throughput goals are held on a workload near that ceiling (section 6).
+
+3. Units and internal interfaces
+================================
+
+3.1 Units
+---------
+
+=====================  ======================  =========================================
+Unit                   Instance                Function
+=====================  ======================  =========================================
+coef_loader            u_loader                header parse, lane choice, buffer writes,
+                                               top bit-plane, configuration sample
+coding_lane            g_lane[i].u_lane        one lane: buffers, flags, modeler, three
+                                               coders, distortion, segment writer
+context_modeler        u_modeler               scan front, contexts, decisions
+mq_coder               u_coder_sp, u_coder_mr, MQ coder with raw path and termination
+                       u_coder_cu
+distortion_estimator   u_distortion            per-pass distortion sums
+segment_writer         u_segment_writer        segment buffer regions, lane output
+output_packer          u_packer                round-robin over lanes, output FIFO,
+                                               stream port
+apb_regs               u_regs                  APB4 slave, CTRL transfer, status
+=====================  ======================  =========================================
+
+Wrappers: ``sram_256x128`` (``fakeram_256x128``), ``sram_256x64``
+(``fakeram_256x64``), ``rf_128x64`` (``fakeregfile_128x64``), ``clock_gate``
+(ICG cell), ``sync_2ff``, ``reset_sync``. Inside a memory wrapper the macro is
+``u_macro``. Lane memories are ``u_coef_buf0``, ``u_coef_buf1``, ``u_flags``
+and ``u_segment``; the output FIFO macros are ``u_packer.u_fifo_lo`` (data)
+and ``u_packer.u_fifo_hi`` (sideband).
+
+Every register resets synchronously (section 5), except the synchronizer
+stages. Core-domain units take an active-high synchronous reset ``rst``.
+
+3.2 Memory organization
+-----------------------
+
+==================  ==========================================================
+Memory              Word and address
+==================  ==========================================================
+coefficient buffer  128 bits: two stripe columns ``x = 2i`` (bits 63:0) and
+                    ``x = 2i + 1`` (bits 127:64) of one stripe; coefficient of
+                    row ``4s + j`` at bits ``16j + 15 : 16j`` of its half.
+                    Address ``32z + 8s + i``.
+flag array          64 bits: one row ``y`` of slice ``z``; coefficient ``x``
+                    at bits ``4x + 3 : 4x`` = {sign, visited, refined, sig}.
+                    Address ``16z + y``.
+segment buffer      64 bits: eight segment bytes, first byte in bits 7:0.
+                    Three circular regions: SP words 0 to 63, MRP 64 to 127,
+                    CUP 128 to 255.
+output FIFO         256 entries of 128 bits: data in ``u_fifo_lo``, sideband
+                    in ``u_fifo_hi``.
+==================  ==========================================================
+
+3.3 Loader to lane
+------------------
+
+=================  =====  ====================================================
+Signal             Dir    Meaning
+=================  =====  ====================================================
+load_free          lane   the lane can take a block into its free buffer
+load_claim         ldr    pulse: the loader starts a block in this lane
+load_we            ldr    write one coefficient-buffer word
+load_addr[7:0]     ldr    word address (3.2)
+load_data[127:0]   ldr    word
+load_done          ldr    pulse: the block is complete
+load_info          ldr    {slice_causal, bypass, band[1:0], tag[7:0],
+                          all_zero, top_plane[3:0]} valid with load_done
+=================  =====  ====================================================
+
+A claimed buffer stays claimed if the loader drops a partial block; the next
+block is written into the same buffer.
+
+3.4 Lane to packer
+------------------
+
+The lane presents one stream of words, valid and ready, with the fields of
+the coded stream except ``strm_lane``: ``out_data[63:0]``, ``out_kind[1:0]``,
+``out_tag[7:0]``, ``out_pass[5:0]``, ``out_bytes[3:0]``, ``out_len[14:0]``,
+``out_dist[25:0]``. ``lane_busy`` is high while the lane holds a block.
+
+3.5 Coder interface
+-------------------
+
+==================  =====  ===================================================
+Signal              Dir    Meaning
+==================  =====  ===================================================
+start               in     pulse: a pass begins; contexts, A, C and CT reset
+raw                 in     the pass is raw-coded (valid with start)
+dec_valid           in     one arithmetic decision
+dec_ctx[4:0]        in     its context, 0 to 18
+dec_bit             in     its value
+raw_valid           in     a group of raw bits
+raw_count[3:0]      in     0 to 8 bits
+raw_bits[7:0]       in     the bits, first in bit 7
+flush               in     end of the pass, after its last decision
+in_ready            out    the coder takes dec_valid, raw_valid or flush now
+out_count[1:0]      out    bytes out this cycle, 0 to 2
+out_byte0[7:0]      out    first byte
+out_byte1[7:0]      out    second byte
+out_ready           in     the segment writer takes the bytes
+done                out    pulse: the pass is terminated, every byte out
+length[14:0]        out    segment length, valid with done
+==================  =====  ===================================================
+
+The coder takes one decision every cycle while ``out_ready`` is high,
+including back-to-back decisions in one context.
