@@ -220,20 +220,33 @@ procedures INITENC, ENCODE, RENORME and BYTEOUT. Every pass starts from
 INITENC and the initial states: state 0 with MPS 0 for every context except
 context 0 (state 4), context 17 (state 3) and context 18 (state 46).
 
-The pass ends with the FLUSH procedure of Annex C (SETBITS, two byte-outs).
-The dummy byte ahead of the segment is not part of it, and a last byte of
-0xFF is dropped. A pass in which no decision is coded has an empty segment.
+INITENC sets A to 0x8000, C to 0 and CT to 12, behind a dummy byte of 0
+that is not part of the segment. Every byte of 0xFF, including one made by a
+carry into 0xFE, is followed by a seven-bit byte. A carry never enters a byte
+of 0xFF. It goes to the most significant bit of the next byte, which BYTEOUT
+leaves free, so the byte after 0xFF lies between 0x00 and 0x8F. One decision
+can cause two byte-outs, since an LPS at a small Qe renormalizes by up to 15
+bits.
+
+The pass ends with the FLUSH procedure of Annex C (SETBITS, two byte-outs),
+and a last byte of 0xFF is dropped. A pass with at least one decision
+therefore has a segment of one byte or more, and a pass in which no decision
+is coded has an empty segment.
 
 2.12 Raw coding
 ---------------
 
 A raw-coded SP codes each member's bit ``p`` as a raw bit and, if it is 1,
-the sign bit as a second raw bit. A raw-coded MRP codes bit ``p`` of each
-member. Bits fill bytes from the most significant bit. A byte that follows a
-byte of 0xFF holds only seven bits, with its most significant bit 0. At the
-end of the pass a partial byte is padded with 0 bits and a last byte of 0xFF
-is dropped. A pass with no raw bit has an empty segment. A decoder reads
-0xFF for every byte past the end of a segment, in either coding.
+the sign bit (1 is negative, with no flip) as a second raw bit. A raw-coded
+MRP codes bit ``p`` of each member. Membership is the same as for an
+arithmetic-coded pass. Bits fill bytes from the most significant bit. A byte
+that follows a byte of 0xFF holds only seven bits, with its most significant
+bit 0. At the end of the pass a partial byte is padded with 0 bits and a last
+byte of 0xFF is dropped. A pass with no raw bit has an empty segment, and so
+does a pass whose raw bits fill exactly one byte of 0xFF (eight 1 bits).
+
+A decoder reads 0xFF for every byte past the end of a segment, in either
+coding.
 
 2.13 Coefficient state after a bit-plane
 ----------------------------------------
@@ -275,16 +288,12 @@ squared error in units of ``2^(2p - 12)``: the term is the squared error of
 the old reconstruction minus that of the new one, with the midpoint of each
 interval as the reconstruction, on the seven-bit window.
 
-2.15 Decisions and throughput
------------------------------
+2.15 Decisions
+--------------
 
-A decision is one arithmetic-coded bit or one raw bit. A coefficient takes
-one magnitude decision in each bit-plane from its top one down, one sign
-decision, and at most half a decision more from run-length mode (one RL
-decision shared by four coefficients plus two UNI decisions). With 15
-bit-planes a coefficient takes at most 15 + 1 + 0.5 = 16.5 decisions. An
-average of 18 decisions a sample cannot occur with 16-bit coefficients, so
-both throughput goals are held on a workload near that ceiling (section 6).
+A decision is one arithmetic-coded bit or one raw bit. The RL and UNI
+decisions of run-length mode and every sign bit count as decisions. A block
+takes at most 16.5 decisions a sample (section 6).
 
 3. Units and internal interfaces
 ================================
@@ -392,3 +401,55 @@ length[14:0]        out    segment length, valid with done
 
 The coder takes one decision every cycle while ``out_ready`` is high,
 including back-to-back decisions in one context.
+
+6. Throughput
+=============
+
+6.1 Decision ceiling
+--------------------
+
+A coefficient takes at most one magnitude decision in each bit-plane from the
+top plane ``t`` down to 0, in the SP, the MRP or the CUP, where an RL decision
+stands for the magnitude decisions of all four rows of its column. It takes
+one sign decision, in the bit-plane where it becomes significant.
+
+Run-length mode adds decisions only where a column leaves it. The RL decision
+and the two UNI decisions then replace the magnitude decisions of rows 0 to
+``i``, which is two decisions more than normal coding for ``i = 0`` and fewer
+for ``i = 3``. A column leaves run-length mode once at most, since row ``i``
+stays significant. With ``t = 14`` a column therefore takes at most
+``4 x 15 + 4 + 2 = 66`` decisions, 16.5 a sample. A whole block stays below
+the ceiling, because a column enters run-length mode only while its
+neighbors are insignificant, so two neighboring columns of a stripe never
+both leave it. An average of 18 decisions a sample cannot occur with 16-bit
+coefficients, so the throughput goals are held on a workload near the
+ceiling.
+
+6.2 Workload
+------------
+
+The workload case (``model/gen_cases.py``, case ``workload``, seed 202) holds
+16 blocks with top planes 12 to 14, in all four bands. The top bit of each
+magnitude is in plane ``t`` for five coefficients in eight, in ``t - 1`` for
+two and in ``t - 2`` for one. The lower bits and the sign are random. Every
+coefficient is significant after the first three bit-planes, so run-length
+mode is rare and every coefficient takes a magnitude decision in every
+bit-plane.
+
+The reference model gives the figures below, as means over the blocks of
+each top plane. The busiest-pass count of a block is the sum over its
+bit-planes of the decisions of the largest arithmetic-coded pass of the
+bit-plane. It is the cycle count of a lane whose coders take one decision a
+cycle, apart from the raw-coded bit-planes.
+
+=====  ======  ==================  ==========  =================  =================
+Top    Blocks  Decisions a sample  Raw planes  Busiest, BYPASS 1  Busiest, BYPASS 0
+=====  ======  ==================  ==========  =================  =================
+14     7       16.00               11          8,459              30,987
+13     5       15.00               10          8,459              28,939
+12     4       14.00               9           8,465              26,897
+all    16      15.19                           8,460              29,324
+=====  ======  ==================  ==========  =================  =================
+
+The decision count of this case is the same with SLICE_CAUSAL set. The
+generator prints the decisions a sample of every block of the case.
