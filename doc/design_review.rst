@@ -1,0 +1,153 @@
+.. ============================================================================
+.. design_review.rst : review findings against the plan
+.. ============================================================================
+
+=========================
+SLOPE-T1 Design Review
+=========================
+
+1. Scope
+========
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan. Each finding below is a concrete failing case
+worked through the plan, with its fix in the specification and the test or
+run that covers it. Severity is Serious where the case breaks a requirement
+and Minor otherwise.
+
+2. Findings
+===========
+
+The table lists every finding of both rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The MQ probability-state loop left out the interval A. Two MPS
+       decisions back to back in context 0 (Qe 0x5601) move the state at
+       A = 0x8000 and keep it at A = 0xF000, so stage 1 cannot pick the next
+       state without A.
+     - Serious
+     - Stage 1 of the coder is the joint state and A loop: the context's state
+       is read, its Qe looked up, A and the state updated and written back in
+       one cycle.
+     - Bench run ``directed`` (long same-context MPS and LPS runs, bit-exact);
+       stage 1 timed at the first synthesis.
+   * - 2
+     - All passes of a bit-plane share one front, and raw low bit-planes put
+       nearly every decision on the refinement coder. Four lanes then reach
+       4.0 to 5.0 decisions a cycle against the 6.0 needed.
+     - Serious
+     - Raw passes take a whole stripe column a cycle; arithmetic coding stays
+       at one decision a cycle (spec 6).
+     - Bench run ``workload`` prints decisions and samples a cycle against
+       the goals.
+   * - 3
+     - A goal of 18 decisions a sample cannot be met: one magnitude decision a
+       bit-plane, one sign and half a run-length decision cap 15 bit-planes at
+       16.5.
+     - Serious
+     - Goal removed from the limits; both throughput goals are held on a
+       workload near the ceiling (spec 2.15).
+     - Bench run ``workload`` prints decisions_per_sample.
+   * - 4
+     - A pass with no bytes, and a block with no pass, had no word to carry a
+       record. Magnitudes of 0x7FFF give 11 empty significance passes; an
+       all-zero block put nothing on the stream.
+     - Serious
+     - An empty pass sends a record-only word (EMPTY); every block ends with
+       a block record (interface 1.2, 1.3).
+     - Bench run ``directed`` (all-zero and full-magnitude blocks).
+   * - 5
+     - Synchronous resets could not reach registers behind a closed clock
+       gate, so CTRL and lane state kept random values after power-up, and
+       the flag array kept an earlier block's flags.
+     - Serious
+     - Every functional gate enable is ORed with its domain's reset, with a
+       minimum reset length of 4 cycles; the top bit-plane reads the flags of
+       the current and next slice as zero (spec 2.13, interface 4).
+     - Four-state reset simulation; gate-level bench runs from random and
+       all-ones starts.
+   * - 6
+     - A port could complete a transfer in the cycle a reset arrived, so a
+       beat counted upstream was dropped.
+     - Serious
+     - Resets are synchronized for assertion as well as release, and the
+       ready and valid port registers clear one cycle before the logic
+       behind them enters reset (interface 4; see also finding 14).
+     - Bench runs ``core_reset`` and ``apb_reset``.
+   * - 7
+     - Configuration could change under blocks in flight, and a reset of one
+       domain split the copies of CTRL.
+     - Serious
+     - The loader samples the configuration at each header beat, the block
+       record reports it, and a core reset requests a reload and holds
+       ``coef_ready`` low until it arrives (interface 3, 4).
+     - Bench runs ``apb``, ``core_reset`` and ``apb_reset``.
+   * - 8
+     - The asynchronous reset inputs had no bound, and the test modes bypass
+       the synchronizers.
+     - Minor
+     - ``set_max_delay`` and ``set_false_path -hold`` on ``rst_n`` and
+       ``presetn``, one reset crossing for func and one for the test mode.
+     - ``signoff run --early`` in CI; whole sign-off runs.
+   * - 9
+     - The output FIFO macros had an 11.5 um channel, under the 14 um that
+       taps need, for 278 pins.
+     - Serious
+     - North channels about 22 um, east channel at least 15 um.
+     - Floorplan check in CI; the tap rule of ``signoff run --early``.
+   * - 10
+     - A cell ceiling of 96,000 lets synthesis hold 144,000 cells.
+     - Serious as raised
+     - Not adopted: the ceiling is twice the estimate because synthesis
+       settings alone move the count by half. The size is held by
+       ``NUM_LANES`` and the placed count in the README.
+     - Cell counts in the run table.
+   * - 11
+     - The macro inputs need about 55 ps of hold each at FF, 2,000 to 6,000
+       buffers that the cell budget left out; 22 macro clock pins, not 18.
+     - Minor
+     - Hold buffers are part of the budget and the channels leave room for
+       them.
+     - Cell count and hold slack after the first clock tree.
+   * - 12
+     - A goal of 0.3334 samples a cycle is stricter than 300/900.
+     - Minor
+     - Not adopted: the goal rounds the requirement up.
+     - Bench run ``workload``.
+   * - 13
+     - Byte-out feeds back into C and CT. From a last byte of 0xFE with
+       CT = 1, a one-bit shift that carries makes the byte 0xFF, so CT must
+       reload with 7; the next decision may already be shifting. An LPS at
+       Qe = 0x0025 shifts by 10 and needs two byte-outs in one decision.
+     - Serious
+     - C, CT, the carry and the 0xFF test form one single-cycle loop that
+       handles two byte-outs, with both CT reloads prepared and selected
+       late; the loop is timed beside stage 1.
+     - Coder unit bench (carry into 0xFF, two byte-outs per decision) and
+       bench run ``directed``.
+   * - 14
+     - Ready and valid outputs ANDed with an asynchronously asserted reset
+       fall at any phase of ``clk``, inside the neighbors' setup windows, so
+       the transform partition can retire a beat that the loader loses.
+     - Serious
+     - Reset assertion is synchronized too; ``coef_ready``, ``strm_valid``
+       and ``pready`` clear on a clock edge one cycle before the logic, and
+       the AND gates are gone (interface 4).
+     - Bench runs ``core_reset`` and ``apb_reset``.
+   * - 15
+     - After a core reset in mid-block, the loader took a middle beat held by
+       the transform partition as the next header, and every later block
+       mixed two blocks.
+     - Serious
+     - A start-of-block marker ``coef_sob`` marks header beats; after a core
+       reset the loader discards beats until a header (interface 1.1).
+     - Bench run ``resync``.
