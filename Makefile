@@ -1,0 +1,115 @@
+# ============================================================================
+# Makefile : synthesis, layout and layout checks of slope_t1
+# ============================================================================
+
+DESIGN     := slope_t1
+NUM_LANES  := 4
+FLOW_BUILD ?= build/flow
+RESULTS     = $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
+SYNTH_DIR   = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+DESIGN_JSON  := design.json
+RTL_FILES    ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null),\
+                     $(sort $(wildcard rtl/*.sv)))
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
+FUNC_SDC     := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC    := constraints/$(DESIGN)_shift.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# Slow corner, LVT ahead of SLVT, then the memories' typical views.
+NLDM           := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+                    $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
+MACRO_LIBS     := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeregfile_128x64.lib
+
+# DFFHQx4 has no scan twin and DFFASR no scan flop at all, so neither may be
+# used. The layout flow takes the same list on its command line because the
+# platform settings overwrite it otherwise.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*
+
+# Largest share of SLVT cells in the netlist, in percent
+SLVT_MAX_PCT := 28
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+	@cells=$$(grep -cE '^ +[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ ' $<); \
+	 slvt=$$(grep -cE '^ +[A-Za-z0-9]+_ASAP7_75t_SL ' $<); \
+	 plain=$$(grep -cE '^ +(BUF|HB|TIE)[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ ' $<); \
+	 macros=$$(grep -cE '^ +fake(ram|regfile)_[0-9x]+ ' $<); \
+	 echo "synth_cells $$((cells + macros))  logic_cells $$((cells - plain))  macros $$macros  SLVT $$((100 * slvt / cells))%"; \
+	 test $$((100 * slvt)) -le $$(($(SLVT_MAX_PCT) * cells)) || { echo "SLVT share over $(SLVT_MAX_PCT)%"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# A new netlist, constraint file or flow script starts the layout from the
+# beginning.
+FLOW_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl)
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SCRIPTS)
+	rm -rf $(addprefix $(FLOW_BUILD)/,results logs reports objects)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place cts route final gds
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(ORFS) floorplan
+place: $(RESULTS)/1_2_yosys.v
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) CHECK_MODE=func RUN_LOG_NAME_STEM=3_6_check_func
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) CHECK_MODE=shift RUN_LOG_NAME_STEM=3_6_check_shift
+cts: $(RESULTS)/1_2_yosys.v
+	$(ORFS) cts
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) CHECK_MODE=func CHECK_STAGE=4_cts RUN_LOG_NAME_STEM=4_2_check_func
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) CHECK_MODE=shift CHECK_STAGE=4_cts RUN_LOG_NAME_STEM=4_2_check_shift
+route: $(RESULTS)/1_2_yosys.v
+	$(ORFS) route
+final: $(RESULTS)/1_2_yosys.v
+	$(ORFS) finish
+gds: final
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+.PHONY: check-floorplan test-check-floorplan early ci-flow
+check-floorplan: place
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(RESULTS)/2_2_floorplan_macro.def --placed $(RESULTS)/3_place.def
+
+# The bad floorplan must fail, and for each kind of rule.
+BAD_FLOORPLAN := tests/cases/floorplan_bad.def
+test-check-floorplan:
+	@mkdir -p $(FLOW_BUILD)
+	@if python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BAD_FLOORPLAN) \
+	      --placed $(BAD_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan_bad.log; then \
+	   echo "check_floorplan.py passed $(BAD_FLOORPLAN)"; exit 1; fi
+	@for rule in utilization halo "edge on" "no channel" "away from the band" "scan chains" "above M7"; do \
+	   grep -q "FAIL: .*$$rule" $(FLOW_BUILD)/check_floorplan_bad.log \
+	     || { echo "check_floorplan.py missed: $$rule"; exit 1; }; done
+	@echo "check_floorplan.py rejects $(BAD_FLOORPLAN) on every rule"
+
+# Sign-off's constraint and tap checks on the placed design, in both modes
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+
+ci-flow: synth check-floorplan test-check-floorplan early
+
+.PHONY: ci
+ci: ci-flow
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD)

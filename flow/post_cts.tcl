@@ -1,0 +1,29 @@
+# ============================================================================
+# post_cts.tcl : constraints read again on the built tree, then repair
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Memory clock pins
+# ----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own that arrives far from the
+# registers. Their clock pins were taken off before the tree and now join the
+# leaf nets of the register tree nearest to them.
+source [file join [file dirname [info script]] macro_clocks.tcl]
+macro_clocks_attach
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Port budgets now count from the mean arrival of each clock at its registers.
+set ::clock_tree_built 1
+source $::env(SLOPE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
