@@ -57,3 +57,42 @@ equiv-synth: $(SYNTH_NETLIST)
 	sed "s|@LIBS@|$(shell echo $(SLOW_CELL_LIBS) $(MACRO_LIBS) | sed 's/\([^ ]*\)/\x27\1\x27/g; s/ /, /g')|" \
 	  tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+
+# The placed netlist carries scan: its chains are off with scan_en at 0, and
+# the scan outputs, which the RTL ties low, are taken off both sides.
+PLACED_EQUIV_DIR = $(realpath $(FLOW_BUILD))/equiv_place
+
+.PHONY: equiv-place
+equiv-place: $(RESULTS)/3_place.odb
+	rm -rf $(PLACED_EQUIV_DIR) && mkdir -p $(PLACED_EQUIV_DIR)/in
+	echo "read_db $(abspath $(RESULTS))/3_place.odb; write_verilog $(PLACED_EQUIV_DIR)/placed.v" \
+	  > $(PLACED_EQUIV_DIR)/write.tcl
+	$(LAYPNR) -exit $(PLACED_EQUIV_DIR)/write.tcl > $(PLACED_EQUIV_DIR)/write.log 2>&1
+	python3 scripts/drop_port.py scan_out $(PLACED_EQUIV_DIR)/placed.v $(PLACED_EQUIV_DIR)/in/net.v
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  -o $(PLACED_EQUIV_DIR)/in/ref.v --findings $(PLACED_EQUIV_DIR)/findings.txt $(RTL_FILES)
+	cp -r $(realpath $(SYNTH_DIR))/stages $(PLACED_EQUIV_DIR)/in/stages
+	sed "s|@LIBS@|$(shell echo $(SLOW_CELL_LIBS) $(MACRO_LIBS) | sed 's/\([^ ]*\)/\x27\1\x27/g; s/ /, /g')|" \
+	  tools/eqcheck.yaml > $(PLACED_EQUIV_DIR)/job.yaml
+	cd $(PLACED_EQUIV_DIR) && eqcheck --config job.yaml
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+# No control output may be unknown once both resets have acted. The same
+# check run without the resets must fail, which shows that it can.
+XCHECK_DIR    = $(FLOW_BUILD)/xcheck
+XCHECK_MODELS = sim/macros/fakeram_256x128.sv sim/macros/fakeram_256x64.sv \
+                sim/macros/fakeregfile_128x64.sv sim/cells/ICGx2_ASAP7_75t_L.sv
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(RTL_FILES) $(XCHECK_MODELS) tests/xcheck/reset_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	poppy sim -f $(XCHECK_DIR)/rtl.f --top reset_xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 \
+	  || { tail -5 $(XCHECK_DIR)/rtl.log; exit 1; }
+	@grep -q "XCHECK PASS" $(XCHECK_DIR)/rtl.log
+	@if poppy sim -f $(XCHECK_DIR)/rtl.f --top reset_xcheck_tb +skip_reset=1 > $(XCHECK_DIR)/no_reset.log 2>&1; then \
+	   echo "reset check passed without a reset"; exit 1; fi
+	@grep -q "XCHECK FAIL" $(XCHECK_DIR)/no_reset.log
+	@echo "reset check: control outputs known after reset, and unknown without it"
