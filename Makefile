@@ -103,12 +103,19 @@ test-check-floorplan:
 
 # Sign-off's constraint and tap checks on the placed design, in both modes
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --early $(RESULTS)/3_place.def
 
 ci-flow: synth check-floorplan test-check-floorplan early
 
-.PHONY: ci
-ci: ci-flow
+.PHONY: ci model-test bench
+ci: model-test bench xcheck ci-flow equiv-place
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# Lock, design, bench, coverage and mutants, from the sources alone
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4
 
 .PHONY: clean-flow
 clean-flow:

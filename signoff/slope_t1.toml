@@ -5,10 +5,13 @@
 include = "signoff/slope_t1.limits.toml"
 design  = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/slope_t1.v"
-def   = "build/flow/results/asap7/slope_t1/base/6_final.def"
-gds   = "build/flow/results/asap7/slope_t1/base/6_final.gds"
+synth = "$flow/synth/slope_t1.v"
+def   = "$flow/results/asap7/slope_t1/base/6_final.def"
+gds   = "$flow/results/asap7/slope_t1/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
