@@ -325,7 +325,7 @@ Wrappers: ``sram_256x128`` (``fakeram_256x128``), ``sram_256x64``
 and ``u_segment``; the output FIFO macros are ``u_packer.u_fifo_lo`` (data)
 and ``u_packer.u_fifo_hi`` (sideband).
 
-Every register resets synchronously (section 5), except the synchronizer
+Every register resets synchronously (section 5.3), except the synchronizer
 stages. Core-domain units take an active-high synchronous reset ``rst``.
 
 3.2 Memory organization
@@ -401,6 +401,120 @@ length[14:0]        out    segment length, valid with done
 
 The coder takes one decision every cycle while ``out_ready`` is high,
 including back-to-back decisions in one context.
+
+4. Floorplan
+============
+
+4.1 Outline
+-----------
+
+The outline is sized from the synthesized netlist at 56% starting
+utilization, macros included, with a core 1.6 times as wide as it is tall
+(``flow/outline.tcl``). The figures below are those of the frozen RTL at four
+lanes (run r1).
+
+==========================  ==================================================
+Quantity                    Value
+==========================  ==================================================
+standard-cell area          9,266.7 um2 (synthesis)
+macro area                  16,572.9 um2 (18 macros)
+core area                   (9,266.7 + 16,572.9) / 0.56 = 46,138 um2
+core                        272.11 x 169.56 um, 628 rows of 0.27 um
+die                         274.27 x 171.72 um, core margin 1.08 um
+==========================  ==================================================
+
+The row count is a multiple of 8 plus 4, so that macros abutting the top and
+bottom core edges have their M4 pins on tracks.
+
+4.2 Regions
+-----------
+
+The floorplan follows the data flow from the coefficient port on the west,
+through the four lane columns, to the packer and the stream port on the east.
+
+===============  =============================================================
+Region           Contents
+===============  =============================================================
+north row        each lane's two coefficient buffers (84 um tall) abutting the
+                 top edge, the west one mirrored, pins facing the lane's north
+                 channel; the two output FIFO macros stacked in the north-east
+                 corner with pins facing west into the east channel
+south row        each lane's flag array and segment buffer abutting the bottom
+                 edge, pins facing the lane's south channel
+middle band      loader at the west end, packer and stream registers at the
+                 east end, each lane's modeler and coders where its channels
+                 meet the band
+===============  =============================================================
+
+Macros abut the core edges and each other, so no row beside a macro is
+narrower than the 14 um that a tap needs. Every macro has all its pins on one
+long edge, on M4, and is turned so that this edge faces a channel. Signal pins
+are on M4 on the west (``coef_*``) and east (``strm_*``) edges and on M5 on the
+north edge (clocks, resets, APB and test).
+
+5. Clocks, resets, test and power
+=================================
+
+5.1 Clocks
+----------
+
+=========  ======  ==========  ===================  ==========================
+Clock      Mode    Period      Uncertainty (s / h)  Relation
+=========  ======  ==========  ===================  ==========================
+clk        func    1.111 ns    35 / 8 ps            core
+pclk       func    10 ns       300 / 8 ps           asynchronous to clk
+clk, pclk  shift   10 ns       35 / 8 ps            tester-driven
+=========  ======  ==========  ===================  ==========================
+
+The clock tree runs from ``clk`` at the north edge to one clock gate a lane
+(``u_clock_gate``), whose enable is the lane's busy state ORed with its
+reset. The macros' clock pins are on the
+register tree, not on a separate macro tree. The register bank and the core
+shadow registers sit behind their own gates (``u_regs.u_ctrl_gate`` on
+``pclk``, ``u_regs.u_shadow_gate`` on ``clk``). Every gate's test enable is
+``scan_en``.
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+derates on cells and nets and 10% on the macros, whose views are typical only.
+Every figure that includes a macro path is therefore an estimate.
+
+5.2 Crossings
+-------------
+
+Every crossing between ``clk`` and ``pclk`` goes through a ``sync_2ff``, or is
+held data qualified by one: the CTRL request and acknowledge toggles, the
+core's loaded level, each LANE_BUSY bit and each bit of the Gray-coded
+counters are synchronized; the configuration word is held in ``pclk`` from the
+request until the acknowledge returns and loads the shadow on the
+synchronized toggle. The constraints bound every crossing and both reset
+inputs by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
+``set_false_path -hold``.
+
+5.3 Resets
+----------
+
+Every register resets synchronously, because ASAP7 has no scan flip-flop with
+an asynchronous reset. ``reset_sync`` passes each reset input through two
+flip-flops for assertion and release and gives ``rst_port`` to the port
+registers and, one cycle later, ``rst`` to the logic behind them. In test mode
+the synchronizer is bypassed.
+
+5.4 Scan
+--------
+
+Full scan uses 16 chains balanced within 5%, stitched by placement. Plain
+flip-flops are swapped for scan flip-flops after the floorplan. The ``pclk``
+flip-flops head one chain, with a lockup latch where it changes to ``clk``,
+and no chain ends on a synchronizer's first stage.
+
+5.5 Power
+---------
+
+The grid has M1 and M2 rails, M5 straps over the rows and across every
+macro's M4 supply pins, and an M8 and M9 mesh whose straps are the block's
+supply pins. Static drop is limited to 3% a rail at the typical corner, with
+3.0 mW for each 256x128 macro and 1.5 mW for each other macro added to the
+power of the workload.
 
 6. Throughput
 =============
