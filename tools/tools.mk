@@ -96,3 +96,19 @@ xcheck:
 	   echo "reset check passed without a reset"; exit 1; fi
 	@grep -q "XCHECK FAIL" $(XCHECK_DIR)/no_reset.log
 	@echo "reset check: control outputs known after reset, and unknown without it"
+
+# ----------------------------------------------------------------------------
+# Own layout checks
+# ----------------------------------------------------------------------------
+# The routed databases are read by the layout tool that wrote them.
+CHECK_DIR = $(FLOW_BUILD)/checks
+
+.PHONY: check-channels check-clocks
+check-channels:
+	@mkdir -p $(CHECK_DIR)
+	RESULTS_DIR=$(abspath $(RESULTS)) CHECK_DIR=$(abspath $(CHECK_DIR)) \
+	  $(LAYPNR) -threads 4 -exit -no_splash scripts/check_channels.tcl
+check-clocks:
+	@mkdir -p $(CHECK_DIR)
+	RESULTS_DIR=$(abspath $(RESULTS)) CHECK_DIR=$(abspath $(CHECK_DIR)) \
+	  $(LAYPNR) -threads 4 -exit -no_splash scripts/check_clocks.tcl
