@@ -117,6 +117,18 @@ model-test:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off command on the routed design, then the project's own
+# checks of what it does not measure.
+.PHONY: signoff own-checks
+signoff: final
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j 6
+	$(MAKE) own-checks
+
+own-checks: xcheck check-channels check-clocks check-floorplan
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)
