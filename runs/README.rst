@@ -12,21 +12,26 @@ SLOPE-T1 Runs
 Each row is one run of the flow or of the sign-off command, with the commit
 whose files it used. Slacks are at the slow corner for setup and the worse of
 the slow and fast corners for hold, in ps. Overflow is the last global-route
-overflow in tracks. Cells count every placed instance except fill, taps and
+overflow in tracks at the end of global routing. Cells count every placed instance except fill, taps and
 macros. The synthesis row gives gatesyn's slack by ideal clocks and fan-out
 wires before any repair; its own layout estimate met 1,111 ps by 3 ps.
 
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 Run     Commit   Stage reached       WNS    TNS    Hold   Overflow  DRC    Cells      Area (um2)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
+s0      none     synthesis           n/a    n/a    n/a    n/a       n/a    71,058     n/a
 s1      51cdd08  synthesis           -161   -51k   n/a    n/a       n/a    68,740     25,503
 r1-pl   97ec5f4  detailed placement  +102   0      -9     n/a       n/a    72,642     27,407 (59.4%)
-r1      97ec5f4  GDS                 +124   0      +3     1         0      87,384     28,647 (62%)
+r1      97ec5f4  GDS                 +124   0      +3     0         0      87,384     28,647 (62%)
 r1-so   97ec5f4  whole sign-off      see r1.rst
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
 ==========
+
+Run s0 synthesized the first complete RTL, before it was committed, with an
+interim segment writer and with the coders' probability estimates held in
+registers; it is kept for its cell count only.
 
 * ``r1.rst``: the first full pass, from synthesis to GDS and a whole
   sign-off run.
