@@ -38,6 +38,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*
 SLVT_MAX_PCT := 28
 
 include tools/tools.mk
+include tools/scan.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -127,7 +128,7 @@ signoff: final
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j 6
 	$(MAKE) own-checks
 
-own-checks: xcheck check-channels check-clocks check-floorplan
+own-checks: xcheck check-channels check-clocks check-floorplan scan-shift scan-shift-broken
 
 .PHONY: clean-flow
 clean-flow:

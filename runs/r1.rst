@@ -92,7 +92,9 @@ same netlist, each fixed in the scripts before r1.
 4. Not checked in this run
 ==========================
 
-The scan-shift simulation through every chain was not run; the chains were
-stitched (16 chains of 837 to 838 flip-flops) but no pattern was shifted
-through them. Timing that includes a macro rests on typical-only views and is
-an estimate.
+Timing that includes a macro rests on typical-only views and is an estimate.
+The scan-shift simulation (``make scan-shift``) ran on the routed netlist
+after the sign-off run: all 16 chains flush, chains 0 and 1 with 838
+flip-flops, the others with 837, and a copy with one flip-flop bypassed in
+chain 5 fails on that chain alone. It has no delays, so it shows connection,
+not shift timing, which sign-off's shift mode covers.
