@@ -423,6 +423,11 @@ core                        272.11 x 169.56 um, 628 rows of 0.27 um
 die                         274.27 x 171.72 um, core margin 1.08 um
 ==========================  ==================================================
 
+The RTL is frozen at commit 51cdd08, with this outline: a die of 274.27 by
+171.72 um (47,097 um2) around a core of 272.11 by 169.56 um (46,138 um2).
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
+
 The row count is a multiple of 8 plus 4, so that macros abutting the top and
 bottom core edges have their M4 pins on tracks.
 

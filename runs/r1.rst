@@ -70,7 +70,26 @@ The sign-off command's report, in excerpt:
    PASS  gatesim      18 of 18 items passed
    PASS  ir           2 of 2 items passed
 
-@VERDICT@
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed
+           rule/M6.W.2: 359 of 'Max. vertical width of M6 : 640nm' at
+           (249.97, 27.88) and 358 more; stock blocks have none
+           rule/V7.M7.EN.1: 63 of 'Min. enclosure of V7 by M7 on at least
+           two opposite sides : 11nm' at (249.97, 28.66) and 62 more
+           note: the deck ran on 101 of the die's 504 windows
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   ERROR record       runs/signoff.csv has no row for slope_t1
+   SIGNOFF FAIL slope_t1 (not signed off): 27 passed; failed: drc, record
+
+The DRC markers come from the power grid. Its M5 straps join the M8 straps by
+via stacks through M6 and M7, and the M6 pad of each stack is as tall as the
+1.6 um M8 strap, where M6 may be at most 640 nm wide across its direction.
+The fix is a grid that joins each layer to the next one up, with M6 and M7
+straps of allowed widths, as ASAP7's stock grid does up to M6. The record
+check needs a whole run with ``--record``, which is left for a layout that
+passes DRC.
 
 3. Causes and fixes before this run
 ===================================
