@@ -25,13 +25,16 @@ proc macro_clocks_detach {} {
   puts "macro clocks: [llength $record] pins taken off the tree"
 }
 
-# Puts each recorded clock pin on the nearest leaf net that the root net now
-# drives through the tree, found by the register clock pins on it.
+# Drives each recorded clock pin from a buffer of its own beside the macro.
+# The buffer stands in parallel to the leaf buffer whose registers lie
+# nearest the pin, fed from the same net, so that the macro is clocked with
+# those registers without loading their leaf wire.
 proc macro_clocks_attach {} {
   set block [ord::get_db_block]
   set file [open $::env(RESULTS_DIR)/4_macro_clocks.txt]
   set record [split [string trim [read $file]] \n]
   close $file
+  set count 0
   foreach entry $record {
     lassign $entry inst_name pin_name root_name
     set inst  [$block findInst $inst_name]
@@ -53,9 +56,26 @@ proc macro_clocks_attach {} {
     if {$best eq ""} {
       error "macro clocks: no register leaf of $root_name for $inst_name/$pin_name"
     }
-    $iterm connect $best
+    set feed $best
+    foreach driver [$best getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set leaf_buffer [$driver getInst]
+      if {[regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+        set feed [[$leaf_buffer findITerm A] getNet]
+      }
+    }
+    set name "macro_clock_$count"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr count
   }
-  puts "macro clocks: [llength $record] pins on register leaves"
+  puts "macro clocks: $count pins on buffers beside the register leaves"
 }
 
 # Nets that a clock net reaches through buffers and inverters of the tree

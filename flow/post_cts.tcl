@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 # The tree builder gives macros a tree of their own that arrives far from the
 # registers. Their clock pins were taken off before the tree and now join the
-# leaf nets of the register tree nearest to them.
+# register tree beside the leaves nearest to them.
 source [file join [file dirname [info script]] macro_clocks.tcl]
 macro_clocks_attach
 
