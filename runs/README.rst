@@ -21,9 +21,9 @@ Run     Commit   Stage reached       WNS    TNS    Hold   Overflow  DRC    Cells
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 s0      none     synthesis           n/a    n/a    n/a    n/a       n/a    71,058     n/a
 s1      51cdd08  synthesis           -161   -51k   n/a    n/a       n/a    68,740     25,503
-r1-pl   97ec5f4  detailed placement  +102   0      -9     n/a       n/a    72,642     27,407 (59.4%)
-r1      97ec5f4  GDS                 +124   0      +3     0         0      87,384     28,647 (62%)
-r1-so   97ec5f4  whole sign-off      see r1.rst
+r1-pl   86c639e  detailed placement  +102   0      -9     n/a       n/a    72,642     27,407 (59.4%)
+r1      86c639e  GDS                 +124   0      +3     0         0      87,384     28,647 (62%)
+r1-so   86c639e  whole sign-off      see r1.rst
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records

@@ -9,7 +9,7 @@ Run r1: First Full Pass
 1. Run
 ======
 
-Run r1 took the RTL of commit 51cdd08 with the flow of commit 97ec5f4 through
+Run r1 took the RTL of commit 51cdd08 with the flow scripts of commit 86c639e through
 ``make final`` (synthesis, floorplan, placement with scan, clock tree, routing,
 fill, GDS) in one pass, then through the whole sign-off command,
 ``signoff run signoff/slope_t1.toml -D flow=<r1 build> -j 6``. The flow ran
