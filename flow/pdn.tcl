@@ -17,15 +17,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 
+# Each layer joins the next one up. A via stack from M5 straight to M8 left
+# M6 pads as tall as the M8 strap, over the 640 nm that M6 may be wide.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 # The stock via arrays between M6 and M7 stand 34 nm apart where the rules
 # ask 45 nm, and those between M8 and M9 break the layout's wire check.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -37,11 +43,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo 1.0
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # The FIFO macros are stacked, and a halo between them would cut the straps
 # of each short of its last bars. Their grid has a halo at the sides only.
 define_pdn_grid -name fifo -voltage_domains CORE -macro -instances {u_packer\.u_fifo_.*} -halo {1.0 0.0 1.0 0.0}
 add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid fifo -layers {M4 M5}
-add_pdn_connect -grid fifo -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid fifo -layers {M5 M6}
