@@ -24,6 +24,7 @@ s1      51cdd08  synthesis           -161   -51k   n/a    n/a       n/a    68,74
 r1-pl   86c639e  detailed placement  +102   0      -9     n/a       n/a    72,642     27,407 (59.4%)
 r1      86c639e  GDS                 +124   0      +3     0         0      87,384     28,647 (62%)
 r1-so   86c639e  whole sign-off      see r1.rst
+r2      8705ae9  GDS, sign-off part  +128   0      +3     0         0      87,130     28,616 (62%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -35,3 +36,5 @@ registers; it is kept for its cell count only.
 
 * ``r1.rst``: the first full pass, from synthesis to GDS and a whole
   sign-off run.
+* ``r2.rst``: the power grid joined layer by layer, which clears the DRC
+  faults of r1.
