@@ -26,6 +26,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# The tree builder takes the latencies that pre_cts.tcl sets on the memory
+# clock pins as skew to build (-latency_as_skew), and then removes them.
 # The flow takes the netlist as given. Its own synthesis targets are marked
 # old (-o) so that a later call does not rebuild the stages before it.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -33,12 +35,24 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(abspath $(FLOW_BUILD)) \
          OPENROAD_EXE=$(LAYPNR) \
          SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
-         DONT_USE_CELLS="$(DONT_USE)" \
+         DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+         CTS_ARGS="-latency_as_skew" \
          -o $(abspath $(RESULTS))/1_2_yosys.v \
          -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
 # Opens a saved step in a layout session, as the flow's scripts do.
 LAYOUT_SHELL = $(LAYPNR) -exit
+
+# ----------------------------------------------------------------------------
+# Global-route usage
+# ----------------------------------------------------------------------------
+# Only the layout tool reads its own databases, so it writes the usage of
+# every gcell for the congestion picture.
+$(PICTURE_DIR)/gcell_usage.txt: $(RESULTS)/5_1_grt.odb scripts/gcell_usage.tcl
+	@mkdir -p $(PICTURE_DIR)
+	GRT_DB=$(abspath $<) USAGE_FILE=$(abspath $@) \
+	  $(LAYPNR) -threads 4 -exit -no_splash scripts/gcell_usage.tcl > $(PICTURE_DIR)/gcell_usage.log 2>&1 \
+	  || { tail -5 $(PICTURE_DIR)/gcell_usage.log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Equivalence
