@@ -7,6 +7,7 @@ NUM_LANES  := 4
 FLOW_BUILD ?= build/flow
 RESULTS     = $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
 SYNTH_DIR   = $(FLOW_BUILD)/synth
+PICTURE_DIR = $(FLOW_BUILD)/pictures
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
 # ----------------------------------------------------------------------------
@@ -29,16 +30,27 @@ SLOW_CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,
                     $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
 MACRO_LIBS     := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeregfile_128x64.lib
 
+# Fast corner, for the hand-off views
+FAST_CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+                    $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*)))
+
 # DFFHQx4 has no scan twin and DFFASR no scan flop at all, so neither may be
 # used. The layout flow takes the same list on its command line because the
 # platform settings overwrite it otherwise.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*
+
+# Layout also frees the hold delay cells HB1xp67 to HB4xp67, which the
+# platform bars only as members of the *xp* group. One of them replaces a
+# chain of two to four plain buffers on a hold path.
+LAYOUT_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+                   N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*
 
 # Largest share of SLVT cells in the netlist, in percent
 SLVT_MAX_PCT := 28
 
 include tools/tools.mk
 include tools/scan.mk
+include tools/views.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -129,6 +141,19 @@ signoff: final
 	$(MAKE) own-checks
 
 own-checks: xcheck check-channels check-clocks check-floorplan scan-shift scan-shift-broken
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# Cells by unit from the routed DEF, and congestion from the usage of every
+# gcell saved with the global route.
+PICTURE_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+.PHONY: pictures
+pictures: $(RESULTS)/6_final.def $(PICTURE_DIR)/gcell_usage.txt
+	python3 scripts/layout_picture.py cells $(RESULTS)/6_final.def runs/layout.png --lef $(PICTURE_LEFS)
+	python3 scripts/layout_picture.py congestion $(PICTURE_DIR)/gcell_usage.txt runs/congestion.png
 
 .PHONY: clean-flow
 clean-flow:

@@ -57,3 +57,125 @@ Full scan uses 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
 mode the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act
 directly. In functional operation ``scan_en``, ``test_mode`` and ``scan_in``
 must be held low.
+
+5. Power
+========
+
+The block's supply pins are its M9 straps of ``VDD`` and ``VSS`` (1.6 um
+wide, 10.8 um apart) and the M8 straps beneath them. The static drop of the
+sign-off analysis is fed over the whole length of every M9 strap, so it is the
+block's own drop from its pins to the cells, with the workload's power at the
+typical corner and the specification's macro power added. Run r2 gave 0.87%
+on ``VDD`` and 0.90% on ``VSS``.
+
+The drops of the block and of the chip's grid add. Of the 3% a rail, the
+block is given 1.0%, and the chip's grid, from its bumps to the block's M9
+straps, must stay within the remaining 2.0% at the straps' ends and between
+bumps. A chip whose bumps feed the straps only at a few points should check
+its own share with those points as sources, since a narrow M9 strap carries
+the current of every row beneath it.
+
+6. Hand-off views
+=================
+
+6.1 Views
+---------
+
+Each routed revision of the block is handed over as the views in the table
+below. All of them are written from the revision's final database.
+
+==================  ===============================================  ==========
+File                Made by                                          Corner or
+                                                                     mode
+==================  ===============================================  ==========
+slope_t1.gds        copy of the merged GDS of the layout flow
+slope_t1.lef        write_abstract_lef -bloat_occupied_layers
+slope_t1.v          write_verilog, without supply pins
+slope_t1_ss.lib     write_timing_model                               SS
+slope_t1_ff.lib     write_timing_model                               FF
+slope_t1_ss.spef    extract_parasitics with the platform's rules     SS
+slope_t1_ff.spef    extract_parasitics with the platform's rules     FF
+slope_t1_func.sdc   write_sdc after the mode's constraints are read  func
+slope_t1_shift.sdc  write_sdc after the mode's constraints are read  shift
+manifest.txt        size and MD5 sum of each view, MD5 sum of the
+                    database
+==================  ===============================================  ==========
+
+The abstract blocks every layer that the block uses, M1 to M9, over the whole
+outline, so the top routes no wire across the block. The netlist contains the
+scan chains and the memories. Fill, decap and tap cells carry no logic and are
+left out of it, as in the final netlist of the layout flow.
+
+The platform's extraction rules hold a single process corner. The SS and FF
+parasitics therefore have the same resistance and capacitance and differ only
+in rounding. Both files are given so that the top can read one for each
+corner.
+
+The constraint files of the block source a helper of the sign-off
+installation, which picks the register nearest the mean clock arrival as the
+reference pin of each port budget when the file is read. The SDC views are
+written instead by the session that has read the mode's constraint file on
+the routed database, with the parasitics of both corners. They name the
+reference registers of this revision and need no helper. Their times are in
+ps and their loads in fF, the units of the ASAP7 libraries.
+
+6.2 Building the views
+----------------------
+
+``make views`` writes the views of the base revision into
+``build/flow/views``. The variables in the table select another revision.
+
+==============  ==================================  ===========================
+Variable        Default                             Meaning
+==============  ==================================  ===========================
+VIEW_DB         $(RESULTS)/6_final.odb              final database
+VIEW_GDS        6_final.gds beside VIEW_DB          merged GDS
+VIEW_SDC_FUNC   constraints/slope_t1_func.sdc       func constraints
+VIEW_SDC_SHIFT  constraints/slope_t1_shift.sdc      shift constraints
+VIEW_OUT        $(FLOW_BUILD)/views                 folder of the views
+==============  ==================================  ===========================
+
+RESULTS is the results folder of the flow build folder FLOW_BUILD, so
+``make views FLOW_BUILD=DIR`` serves a revision laid out in DIR. A database
+elsewhere is named directly, as in this example.
+
+.. code-block:: text
+
+   make views VIEW_DB=FOLDER/6_final.odb VIEW_OUT=FOLDER/views
+
+Every view is written by a separate layout session with 4 threads, and
+``make -j 4`` runs these sessions side by side. The target stops with an error
+if the GDS is older than the database, if the copy of the functional
+constraints still holds ``set_driving_cell``, or if the abstract, read back,
+lacks VDD as a power pin or VSS as a ground pin or has a signal pin away from
+its edge.
+
+6.3 Timing models
+-----------------
+
+Each corner's model is written by a session that reads that corner's
+libraries only. A session with both corners loaded can give the fast model
+the slow corner's clock-to-output, which would hide hold misses at the top.
+The table gives the libraries and conditions of the two models.
+
+======  ==============================================  =======  ===========
+Corner  Libraries                                       Voltage  Temperature
+======  ==============================================  =======  ===========
+SS      SS views of the LVT and SLVT cells, typical     0.63 V   100 C
+        views of the memories
+FF      FF views of the LVT and SLVT cells, typical     0.77 V   0 C
+        views of the memories
+======  ==============================================  =======  ===========
+
+The session extracts the parasitics, writes them as the corner's SPEF file and
+reads them back. It then reads the functional constraints on the built tree,
+propagates the clocks and writes the model. The constraints are a copy of the
+functional constraint file without its ``set_driving_cell`` line, derived by
+make at each build, because write_timing_model can count the driving cell of
+the clock port into every arc. ``scan_en`` and ``test_mode`` are held at 0 by
+case analysis, as in sign-off.
+
+The clock pin of each model carries the insertion delay of the tree
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and the clock-to-output
+arcs include it. The arcs carry no timing derate, so the derates of the top
+apply to them as to any other cell of the top.

@@ -473,8 +473,8 @@ clk, pclk  shift   10 ns       35 / 8 ps            tester-driven
 
 The clock tree runs from ``clk`` at the north edge to one clock gate a lane
 (``u_clock_gate``), whose enable is the lane's busy state ORed with its
-reset. The macros' clock pins are on the
-register tree, not on a separate macro tree. The register bank and the core
+reset. The macros' clock pins are on the register tree, not on a separate
+macro tree, and are clocked 60 ps ahead of the registers as useful skew. The register bank and the core
 shadow registers sit behind their own gates (``u_regs.u_ctrl_gate`` on
 ``pclk``, ``u_regs.u_shadow_gate`` on ``clk``). Every gate's test enable is
 ``scan_en``.
@@ -482,6 +482,31 @@ shadow registers sit behind their own gates (``u_regs.u_ctrl_gate`` on
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
 derates on cells and nets and 10% on the macros, whose views are typical only.
 Every figure that includes a macro path is therefore an estimate.
+
+Every macro input needs 50 ps of hold at every corner, while a register that
+launches into it gives about 36 ps of clock-to-output and a short wire at FF.
+With a balanced tree each of the 2,124 macro inputs would therefore take a
+chain of hold buffers. The macros are instead clocked ahead of their
+registers. At FF the input needs 50 ps of hold, 8 ps of uncertainty and the
+10 ps hold margin of the layout, which is 32 ps more than the register gives.
+Tree delays at FF are about 0.55 times those at SS, so the offset is 60 ps at
+SS (33 ps at FF). Its cost falls on setup into the macros, whose worst slack
+at SS was 137 ps (segment buffers, run r2), and it shortens every read path.
+
+The layout repairs hold to a margin of 10 ps. On run r2 sign-off's worst FF
+hold was 3.1 ps below the layout's own figure (2.6 against 5.7 ps), and a
+block's hold inside flat chip timing is a further 4 to 6 ps worse than alone.
+The margin of 20 ps used before left every scan path from a register's QN to
+its neighbour's SI, which has about 20 ps of hold slack, with a buffer:
+10,947 of the 14,346 hold buffers of run r2 were on such paths, and 2,002 at
+macro inputs. With the offset and the margin of 10 ps about 2,500 hold
+buffers are expected, mostly on scan paths between registers of different
+leaves of the tree.
+
+The tree builds the offset by delaying the registers' leaves rather than by
+advancing the macros, so the registers' mean insertion is about 320 ps at SS
+(267 ps in run r2 without the offset). Port budgets count from that mean, so
+the ports lose nothing by it.
 
 5.2 Crossings
 -------------
@@ -572,3 +597,120 @@ all    16      15.19                           8,460              29,324
 
 The decision count of this case is the same with SLICE_CAUSAL set. The
 generator prints the decisions a sample of every block of the case.
+
+7. Functional ECO: SLICE_CAUSAL
+===============================
+
+7.1 Function
+------------
+
+The ECO revision ``slope_t1_eco`` makes CTRL bit 2, SLICE_CAUSAL, writable.
+With the bit set, the next slice (z + 1) is insignificant for every context,
+pass membership and run-length decision of the block (section 2.5), so that a
+decoder can decode slice z without any state of slice z + 1. The bit resets to
+0 and reads back as written. It reaches the core through the same transfer
+as ENABLE and BYPASS (interface specification, section 3) and is sampled with
+them at a block's header beat, so a write with blocks in flight changes only
+the blocks whose header arrives after the transfer completes. The header word
+of every block in the stream carries the value that the block was coded with
+(bit 13). With the bit clear the ECO revision produces exactly the streams of
+the base revision.
+
+7.2 RTL change
+--------------
+
+The change is a patch in ``eco/`` that is applied to a copy of ``rtl/``. It
+touches four files and adds no module.
+
+===============  ============================================================
+File             Change
+===============  ============================================================
+apb_regs.sv      ``ctrl_q``, ``hold_q`` and ``shadow_q`` widen from 2 to 3
+                 bits. CTRL bit 2 is written from ``pwdata[2]`` and read
+                 back. A new output ``cfg_slice_causal`` is ``shadow_q[2]``.
+slope_t1.sv      ``cfg_slice_causal`` is wired from the register block to
+                 the loader.
+coef_loader.sv   ``slice_causal_q`` is sampled from ``cfg_slice_causal`` at
+                 the header beat beside ``bypass_q`` and replaces the
+                 constant 0 in bit 16 of ``load_info``.
+coding_lane.sv   ``next_slice_sig_q[x]`` takes ``flag_rdata[4*x]`` ANDed
+                 with the inverse of ``info.slice_causal``.
+===============  ============================================================
+
+The mask sits at the one register through which the lane's context modeler
+receives next-slice significance, beside the flag array, so no other path of
+the modeler changes. ``info`` holds the fields of the block being coded and
+changes only when the lane starts its next block. The fields ``slice_causal``
+of ``info_wait`` and ``info`` in each lane and the header bit in the segment
+writer already exist in the base RTL, where synthesis removes them as
+constant.
+
+7.3 Added registers
+-------------------
+
+The registers below are new in the ECO netlist. Each joins a clock net of the
+existing tree that already clocks registers of the same clock gate, and the
+scan chain of a neighbouring flip-flop of the same clock.
+
+===================================================  ======  =============================
+Register                                             Bits    Clock net joined
+===================================================  ======  =============================
+``u_regs.ctrl_q[2]``                                 1       ``pclk`` behind ``u_ctrl_gate``
+``u_regs.hold_q[2]``                                 1       ``pclk``
+``u_regs.shadow_q[2]``                               1       ``clk`` behind ``u_shadow_gate``
+``u_regs.prdata_q[2]`` (if constant in the base)     1       ``pclk``
+``u_loader.slice_causal_q``, ``load_info_q[16]``     2       ``clk``
+``info_wait.slice_causal``, ``info.slice_causal``    2 x 4   ``clk`` behind each lane's gate
+segment writer header bit 13                         1 x 4   ``clk`` behind each lane's gate
+===================================================  ======  =============================
+
+The change is estimated at 19 flip-flops with their enable logic (about 60
+cells), 64 mask gates (16 a lane) and a few gates of read data, about 130
+cells against the limit of 150 added cells. The exact figure comes from the
+synthesis of the patched RTL, before any layout work.
+
+7.4 Layout change
+-----------------
+
+The ECO is a script on the base revision's routed database. It synthesizes
+the patched copy with the base's synthesis script, finds by register name the
+registers that are new or whose fan-in cone differs from the base netlist,
+copies those cones into the database (register names match, gate and net
+names do not), and removes base cells that then drive nothing. New cells are
+placed at the centre of the pins that they connect, which puts the mask gates
+beside each lane's flag array, and are legalized with every other cell held in
+place. New flip-flops are inserted into the scan chain after the nearest
+flip-flop of the same clock, which lengthens that chain by one. Only the
+touched nets are routed again, incrementally, followed by fill, the GDS merge
+and the final reports. Hold and setup on the touched paths are repaired by
+the same script, and every buffer that this adds counts against the 150 cells.
+
+Frozen are the macros, the clock tree, the power grid and all placement but
+the added and moved cells. The sign-off configuration of the ECO revision
+compares the final layout with the base's routed database ([frozen]: ports,
+pins, pin order, outline, clock tree and placement with the new and removed
+cells excepted by name) and bars more than 150 added and 300 moved cells. A
+project script compares the macros' places and orientations and every wire of
+the power nets between the two DEF files.
+
+7.5 Verification
+----------------
+
+=========================================  ====================================
+Check                                      How
+=========================================  ====================================
+Bit clear, streams unchanged               every base bench run on the patched
+                                           RTL and on the ECO netlist
+Bit set, bit-exact                         bench runs with SLICE_CAUSAL set
+                                           against the model's slice-causal
+                                           streams (``*.exp.sc.hex``)
+Bit written with blocks in flight          bench run: each block is coded with
+                                           the value sampled at its header
+Reset of each domain with the bit set      bench runs core_reset and apb_reset
+                                           with the bit set
+Decodable slice by slice                   model round trip with a decoder
+                                           that sees no state of slice z + 1,
+                                           which fails on a base stream
+Mutants and coverage                       the same bars on the patched RTL
+Netlist equals patched RTL                 sign-off equiv and rtl checks
+=========================================  ====================================

@@ -63,7 +63,7 @@ export CAP_MARGIN           = 10
 export PRE_CTS_TCL          = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN    = 20
+export HOLD_SLACK_MARGIN    = 10
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -3,15 +3,6 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Memory clock pins
-# ----------------------------------------------------------------------------
-# The tree builder gives macros a tree of their own that arrives far from the
-# registers. Their clock pins were taken off before the tree and now join the
-# register tree beside the leaves nearest to them.
-source [file join [file dirname [info script]] macro_clocks.tcl]
-macro_clocks_attach
-
-# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # Port budgets now count from the mean arrival of each clock at its registers.

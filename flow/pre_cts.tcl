@@ -1,9 +1,6 @@
 # ============================================================================
-# pre_cts.tcl : core-centre clock root, memory clock pins off the tree
+# pre_cts.tcl : core-centre clock root, memories clocked early
 # ============================================================================
-
-source [file join [file dirname [info script]] macro_clocks.tcl]
-macro_clocks_detach
 
 # ----------------------------------------------------------------------------
 # Core clock root
@@ -25,3 +22,24 @@ $root setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin
 $root setPlacementStatus PLACED
 [$root findITerm A] connect $port_net
 [$root findITerm Y] connect $root_net
+
+# ----------------------------------------------------------------------------
+# Memory clock pins
+# ----------------------------------------------------------------------------
+# Every memory is clocked ahead of the registers around it, as useful skew.
+# The memories need 50 ps of hold on every input, which the registers that
+# launch into them do not give without buffers. The offset and its setup
+# cost are derived in the specification, section 5.1. The tree builds the
+# latency as skew and then removes it.
+set memory_offset -60
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+      lappend memory_clocks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set_clock_latency $memory_offset $memory_clocks
+puts "memory clocks: [llength $memory_clocks] pins planned $memory_offset ps from the registers"

@@ -13,7 +13,7 @@ Each row is one run of the flow or of the sign-off command, with the commit
 whose files it used. Slacks are at the slow corner for setup and the worse of
 the slow and fast corners for hold, in ps. Overflow is the last global-route
 overflow in tracks at the end of global routing. Cells count every placed instance except fill, taps and
-macros. The synthesis row gives gatesyn's slack by ideal clocks and fan-out
+macros. The synthesis row gives the slack of synthesis by ideal clocks and fan-out
 wires before any repair; its own layout estimate met 1,111 ps by 3 ps.
 
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
