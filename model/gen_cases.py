@@ -166,13 +166,35 @@ def random_blocks(rng):
     return blocks
 
 
+def eight_refined(positions, magnitude, negative):
+    """Eight coefficients, the members of every raw refinement pass."""
+    return points({position: signed(magnitude(index), negative(index))
+                   for index, position in enumerate(positions)})
+
+
 def short_blocks(rng):
-    return [
+    blocks = [
         ("short sparse",      0, random_block(rng, sparse(rng, 0.05, 4))),
         ("short small",       1, random_block(rng, exponential(rng, 3, limit=0x3F))),
         ("short single",      3, points({(3, 9, 2): signed(0x0005, 1)})),
         ("short dense",       2, random_block(rng, lambda: rng.getrandbits(3))),
     ]
+
+    # Empty refinement passes, one block a lane. With four lanes the loader
+    # gives the first eight blocks after a reset to lanes 0 to 3 in turn,
+    # since no lane holds two blocks before then, so block 4 + i is coded in
+    # lane i.
+    corners = [(x, y, z) for z in (0, 7) for y in (0, 15) for x in (0, 15)]
+    blocks += [
+        ("refined 0xFF, one slice",  0, eight_refined([(2 * index + 1, 3 * index % 16, 5) for index in range(8)],
+                                                      lambda index: 0x03F8 | index, lambda index: index >> 2)),
+        ("refined 0xFF, one row",    1, eight_refined([(index + 4, 14, 2) for index in range(8)],
+                                                      lambda index: 0x0FF0 | 3 * index, lambda index: 0)),
+        ("refined 0xFF, corners",    3, eight_refined(corners, lambda index: 0x7FFF, lambda index: index & 1)),
+        ("refined 0xFF, one column", 2, eight_refined([(9, 4 + index, 6) for index in range(8)],
+                                                      lambda index: 0x001F, lambda index: index % 3 == 0)),
+    ]
+    return blocks
 
 
 CASES = {

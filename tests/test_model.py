@@ -623,6 +623,18 @@ def test_case_files_decode(tmp_path, name):
             assert decoded == normalized(coefs)
 
 
+# Blocks 4 to 7 of the short case are coded in lanes 0 to 3 after a reset
+def test_short_case_empty_refinement_passes():
+    seed, maker = gen_cases.CASES["short"]
+    blocks = maker(random.Random(seed))
+    assert len(blocks) == 8
+    for _, band, coefs in blocks[4:]:
+        result = encode_block(coefs, band, 1, 0)
+        empty = [coded for coded in result.passes
+                 if coded.kind == model.PASS_MRP and coded.raw and coded.length == 0]
+        assert empty and all(coded.distortion != 0 for coded in empty)
+
+
 def test_committed_cases_are_current(tmp_path):
     for name in gen_cases.CASES:
         gen_cases.write_case(name, str(tmp_path))
