@@ -9,8 +9,9 @@ SLOPE-T1 Design Review
 1. Scope
 ========
 
-The plan was reviewed twice before design work, by reviewers who had only the
-requirements and the plan. Each finding below is a concrete failing case
+The plan was reviewed twice before design work, and the plan of the
+functional ECO (specification section 7) once before its patch was written,
+by reviewers who had only the requirements and the plan. Each finding below is a concrete failing case
 worked through the plan, with its fix in the specification and the test or
 run that covers it. Severity is Serious where the case breaks a requirement
 and Minor otherwise.
@@ -18,7 +19,8 @@ and Minor otherwise.
 2. Findings
 ===========
 
-The table lists every finding of both rounds.
+The table lists every finding of the three rounds. Findings 16 to 26 are those
+of the ECO plan.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +153,101 @@ The table lists every finding of both rounds.
      - A start-of-block marker ``coef_sob`` marks header beats; after a core
        reset the loader discards beats until a header (interface 1.1).
      - Bench run ``resync``.
+   * - 16
+     - Copying each changed register's whole fan-in cone adds every cone
+       cell again: 17 flip-flops with their reset and enable gates, two
+       cells for each of the 64 masked bits, the shared load conditions
+       of each lane and the read-data decode come to 167 cells before any
+       repair, over the 150 allowed.
+     - Serious
+     - The mask folds into the existing synchronous clear of the next-
+       slice register, chosen by trial synthesis. The ECO script maps the
+       new netlist onto the base structurally, from registers, ports and
+       macro pins by name and from each changed register by position, and
+       adds only the gates that find no base twin.
+     - ECO run record, cells_added goal of the ECO sign-off.
+   * - 17
+     - The routed base has fill in every free site, so new cells can't be
+       legalized near the flag arrays, and fill that is removed and
+       inserted again gets new names that count as added cells. Taps and
+       fill drive nothing and would be swept as dead logic.
+     - Serious
+     - Fill is removed only under the new cells and the gaps they leave
+       are filled again. Physical-only cells are never swept. The added
+       and moved counts name what sign-off counts.
+     - ECO run record, [frozen] placement of the ECO sign-off.
+   * - 18
+     - Repair on the touched paths may resize, clone or remove base
+       cells, which then move or vanish without being counted.
+     - Minor
+     - Base cells are held (dont_touch) during repair, which may only
+       insert buffers on touched nets. A resized cell counts as moved.
+     - [frozen] placement and cells_moved goal.
+   * - 19
+     - A changed cone that ends at a macro data pin or an output port,
+       such as bit 13 of a block record on its way to the output FIFO, is
+       not found when only register inputs are compared.
+     - Minor
+     - Register inputs, macro inputs and output ports are all compared.
+     - Sign-off equiv and rtl of the ECO netlist against the patched RTL.
+   * - 20
+     - The workload case makes every coefficient significant after three
+       bit-planes, so a mask that missed the refinement context or the
+       run-length entry would still pass. An in-flight test that compares
+       each block with its own record bit cannot tell sampling at the
+       header from sampling at load_done.
+     - Minor
+     - Sparse directed blocks whose only significant neighbour is in
+       slice z + 1 (membership, zero-coding tables, first refinement,
+       run-length entry, slices 0 and 7) reach every lane. The in-flight
+       run writes CTRL while a block's beats stream, and accepts the new
+       value only for headers after CFG_BUSY reads 0.
+     - ECO bench runs.
+   * - 21
+     - The interface specification still marks CTRL bit 2 reserved, and
+       no test covers its reset value, read-back, byte strobe or a read
+       right after an APB reset.
+     - Minor
+     - The interface specification gives the ECO revision's CTRL row. The
+       ECO bench checks the four cases.
+     - ECO bench run ``apb``.
+   * - 22
+     - Section 7.5 lists no layout-side check of the ECO: scan shift
+       through the changed chains, channel overflow and SRAM-pin markers,
+       the four-state reset check, the counts and the netlist that
+       equivalence reads.
+     - Minor
+     - Added to section 7.5. Equivalence reads the netlist of the final
+       ECO database.
+     - ECO run record.
+   * - 23
+     - The nearest clk flip-flop to the new shadow bit can be a
+       synchronizer's first stage, whose output would then drive a scan
+       input. All pclk additions go to chain 0.
+     - Minor
+     - Synchronizer stages are never taken as predecessors. Among chains
+       with a flip-flop of the same clock nearby, the shortest is chosen,
+       and chain lengths are reported before and after.
+     - Scan shift simulation and floorplan check on the ECO database.
+   * - 24
+     - The table lists 18 flip-flops and the text 19. ``prdata_q[2]`` is
+       not constant in the base (LANES reads 4), so it is a changed cone,
+       not a new register. 17 flip-flops are new.
+     - Minor
+     - Corrected in section 7.3.
+     - Synthesis of the patched RTL.
+   * - 25
+     - The frozen clock tree gets new sinks, which a comparison of sinks
+       would fail, and a new flip-flop far from its leaf adds skew.
+     - Minor
+     - New flip-flops are excepted by name from the clock-tree
+       comparison, and join the leaf net of the same clock whose sinks
+       lie nearest.
+     - [frozen] clock_tree of the ECO sign-off, project clock check.
+   * - 26
+     - The new held bit from ``hold_q[2]`` to ``shadow_q[2]`` might
+       escape the crossing constraints.
+     - Minor
+     - None needed: the crossing constraints name the clocks, not the
+       bits, so the new path is bounded like the others.
+     - Sign-off crossings and slack of the ECO revision.

@@ -144,8 +144,8 @@ Offset   Name         Type  Reset          Fields
 =======  ===========  ====  =============  ===================================
 0x000    ID           RO    0x534C5431     block identifier
 0x004    CTRL         RW    0x00000003     [0] ENABLE, [1] BYPASS,
-                                           [2] SLICE_CAUSAL (reserved, reads
-                                           0), [31:3] reserved, read 0
+                                           [2] SLICE_CAUSAL (see below),
+                                           [31:3] reserved, read 0
 0x008    STATUS       RO                   [0] CFG_BUSY, [1] CFG_LOADED,
                                            [12:8] LANE_BUSY
 0x00C    BLOCKS_IN    RO    0              headers accepted, modulo 2^16
@@ -154,6 +154,13 @@ Offset   Name         Type  Reset          Fields
                                            modulo 2^16
 0x018    LANES        RO    NUM_LANES      number of coding lanes
 =======  ===========  ====  =============  ===================================
+
+CTRL bit 2, SLICE_CAUSAL, exists in the ECO revision only. There it resets to
+0, is written from ``pwdata[2]`` when ``pstrb[0]`` is 1 and reads back as
+written, and it is sampled at each header beat like BYPASS. A block coded
+with it set treats the next slice as insignificant (specification, section
+2.5) and carries 1 in bit 13 of its BLOCK record. In the base revision the bit
+is reserved: writes are ignored and it reads 0.
 
 CTRL takes effect in the core through a transfer (section 3). CFG_BUSY is 1
 while a transfer is in flight. CFG_LOADED is 1 once the core holds a
@@ -171,6 +178,12 @@ handshake across the clock domains. A write during a transfer is sent by a
 further transfer once the first ends. The loader samples the shadow at each
 header beat, and the block is coded and reported under that sample, whatever
 later writes do.
+
+A header beat accepted before the APB access that writes CTRL is coded with
+the old value, and one accepted after a read of STATUS has returned CFG_BUSY
+at 0 with the new value. A header accepted between the two may take either,
+and its BLOCK record shows which (bit 12 for BYPASS, bit 13 for
+SLICE_CAUSAL).
 
 4. Resets
 =========

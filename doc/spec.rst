@@ -309,8 +309,8 @@ coef_loader            u_loader                header parse, lane choice, buffer
 coding_lane            g_lane[i].u_lane        one lane: buffers, flags, modeler, three
                                                coders, distortion, segment writer
 context_modeler        u_modeler               scan front, contexts, decisions
-mq_coder               u_coder_sp, u_coder_mr, MQ coder with raw path and termination
-                       u_coder_cu
+mq_coder               u_coder_sp,             MQ coder with raw path and termination
+                       u_coder_mr, u_coder_cu
 distortion_estimator   u_distortion            per-pass distortion sums
 segment_writer         u_segment_writer        segment buffer regions, lane output
 output_packer          u_packer                round-robin over lanes, output FIFO,
@@ -648,9 +648,11 @@ constant.
 7.3 Added registers
 -------------------
 
-The registers below are new in the ECO netlist. Each joins a clock net of the
-existing tree that already clocks registers of the same clock gate, and the
-scan chain of a neighbouring flip-flop of the same clock.
+The registers below are new in the ECO netlist. ``u_regs.prdata_q[2]`` is
+not among them, because bit 2 of other registers is read through it in the
+base, but its fan-in changes. Each new register joins a clock net of the
+existing tree that already clocks registers of the same clock gate or clock,
+and the scan chain of a neighbouring flip-flop of the same clock.
 
 ===================================================  ======  =============================
 Register                                             Bits    Clock net joined
@@ -658,32 +660,47 @@ Register                                             Bits    Clock net joined
 ``u_regs.ctrl_q[2]``                                 1       ``pclk`` behind ``u_ctrl_gate``
 ``u_regs.hold_q[2]``                                 1       ``pclk``
 ``u_regs.shadow_q[2]``                               1       ``clk`` behind ``u_shadow_gate``
-``u_regs.prdata_q[2]`` (if constant in the base)     1       ``pclk``
 ``u_loader.slice_causal_q``, ``load_info_q[16]``     2       ``clk``
 ``info_wait.slice_causal``, ``info.slice_causal``    2 x 4   ``clk`` behind each lane's gate
-segment writer header bit 13                         1 x 4   ``clk`` behind each lane's gate
+segment writer record bit 13                         1 x 4   ``clk`` behind each lane's gate
 ===================================================  ======  =============================
 
-The change is estimated at 19 flip-flops with their enable logic (about 60
-cells), 64 mask gates (16 a lane) and a few gates of read data, about 130
-cells against the limit of 150 added cells. The exact figure comes from the
-synthesis of the patched RTL, before any layout work.
+The 17 flip-flops come with their load and clear logic. The mask is folded
+into the synchronous clear of ``next_slice_sig_q``, which changes one clear
+term a lane instead of adding a gate to each of the 64 bits. The layout change
+is held to 120 added cells before repair, which leaves 30 for buffers, and
+the figure from the synthesis of the patched RTL is checked against it before
+any layout work. The registers without a clock gate (loader, ``hold_q``)
+join a leaf net of the ungated clock, which the requirement's clock-gate
+leaf is read to include.
 
 7.4 Layout change
 -----------------
 
-The ECO is a script on the base revision's routed database. It synthesizes
-the patched copy with the base's synthesis script, finds by register name the
-registers that are new or whose fan-in cone differs from the base netlist,
-copies those cones into the database (register names match, gate and net
-names do not), and removes base cells that then drive nothing. New cells are
-placed at the centre of the pins that they connect, which puts the mask gates
-beside each lane's flag array, and are legalized with every other cell held in
-place. New flip-flops are inserted into the scan chain after the nearest
-flip-flop of the same clock, which lengthens that chain by one. Only the
-touched nets are routed again, incrementally, followed by fill, the GDS merge
-and the final reports. Hold and setup on the touched paths are repaired by
-the same script, and every buffer that this adds counts against the 150 cells.
+The ECO is a script on the base revision's routed database.
+
+1. The patched copy is synthesized with the base's synthesis script.
+2. The new netlist is mapped onto the base. Registers, ports and macro pins
+   pair by name. A gate of the new netlist pairs with a base gate of the same
+   cell whose inputs pair, from the leaves up, and, from each register, macro
+   input and output port down, with the base gate in the same position.
+   Register inputs, macro inputs and output ports whose drivers differ are
+   the changed endpoints.
+3. Gates of changed cones that find no base twin are added, paired gates are
+   reconnected where an input changed, and base gates left without a load
+   are removed. Fill, tap and decap cells are never removed as dead logic.
+4. New cells are placed at the centre of the pins that they connect, which
+   puts the mask logic beside each lane's flag array. Fill is removed only
+   under them, they are legalized with every other cell held, and the gaps
+   left are filled again.
+5. Each new flip-flop joins the leaf net of its clock whose sinks lie
+   nearest, and the scan chain of a nearby flip-flop of the same clock that
+   is no synchronizer stage, choosing the shortest such chain. The chain
+   lengths are reported before and after.
+6. Hold and setup on the touched paths are repaired with every base cell
+   held, by buffers only, which count against the 150 added cells.
+7. Only the touched nets are routed again, incrementally, followed by the
+   GDS merge and the final reports.
 
 Frozen are the macros, the clock tree, the power grid and all placement but
 the added and moved cells. The sign-off configuration of the ECO revision
@@ -696,6 +713,8 @@ the power nets between the two DEF files.
 7.5 Verification
 ----------------
 
+The checks of the ECO revision are listed in the table.
+
 =========================================  ====================================
 Check                                      How
 =========================================  ====================================
@@ -703,14 +722,27 @@ Bit clear, streams unchanged               every base bench run on the patched
                                            RTL and on the ECO netlist
 Bit set, bit-exact                         bench runs with SLICE_CAUSAL set
                                            against the model's slice-causal
-                                           streams (``*.exp.sc.hex``)
-Bit written with blocks in flight          bench run: each block is coded with
-                                           the value sampled at its header
+                                           streams, including sparse blocks
+                                           whose only significant neighbour
+                                           lies in slice z + 1, in every lane
+Bit written with blocks in flight          CTRL written while a block's beats
+                                           stream: headers before the write
+                                           take the old value, headers after
+                                           CFG_BUSY reads 0 the new one
+CTRL bit 2                                 reset value, read-back, byte
+                                           strobe, read after an APB reset
 Reset of each domain with the bit set      bench runs core_reset and apb_reset
                                            with the bit set
 Decodable slice by slice                   model round trip with a decoder
                                            that sees no state of slice z + 1,
                                            which fails on a base stream
 Mutants and coverage                       the same bars on the patched RTL
-Netlist equals patched RTL                 sign-off equiv and rtl checks
+Netlist equals patched RTL                 sign-off equiv and rtl checks on
+                                           the final ECO netlist
+Scan and reset                             scan shift simulation of every
+                                           chain and the four-state reset
+                                           check on the final ECO netlist
+Channels and SRAM pins                     per-channel overflow and markers
+Counts                                     cells added and moved, from
+                                           sign-off's [frozen] comparison
 =========================================  ====================================
