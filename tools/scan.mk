@@ -67,3 +67,21 @@ scan-shift-broken: $(SCAN_DIR)/broken.f $(SCAN_DIR)/expected.f
 	@test "$$(grep -c '^SCAN FAIL chain' $(SCAN_DIR)/broken.log)" = 1
 	@grep -q "^SCAN FAIL chain $(SCAN_BYPASS):" $(SCAN_DIR)/broken.log
 	@echo "scan shift: the bench fails on chain $(SCAN_BYPASS) with one flip-flop bypassed"
+
+# ----------------------------------------------------------------------------
+# Four-state reset check of the routed netlist
+# ----------------------------------------------------------------------------
+# The same check on the routed netlist, with the cell models of the scan
+# shift simulation. Its scan outputs are left out, since they are chain tails.
+.PHONY: xcheck-netlist
+xcheck-netlist: $(SCAN_DIR)/final.v $(SCAN_DIR)/cells.v
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(XCHECK_MODELS) $(SCAN_DIR)/final.v tests/xcheck/reset_xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
+	poppy sim -f $(XCHECK_DIR)/netlist.f --top reset_xcheck_tb --timescale 1ns/1ps +netlist=1 > $(XCHECK_DIR)/netlist.log 2>&1 \
+	  || { tail -5 $(XCHECK_DIR)/netlist.log; exit 1; }
+	@grep -q "XCHECK PASS" $(XCHECK_DIR)/netlist.log
+	@if poppy sim -f $(XCHECK_DIR)/netlist.f --top reset_xcheck_tb --timescale 1ns/1ps +netlist=1 +skip_reset=1 \
+	     > $(XCHECK_DIR)/netlist_no_reset.log 2>&1; then \
+	   echo "netlist reset check passed without a reset"; exit 1; fi
+	@grep -q "XCHECK FAIL" $(XCHECK_DIR)/netlist_no_reset.log
+	@echo "netlist reset check: control outputs known after reset, and unknown without it"
