@@ -51,6 +51,7 @@ SLVT_MAX_PCT := 28
 include tools/tools.mk
 include tools/scan.mk
 include tools/views.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -140,7 +141,7 @@ signoff: final
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j 6
 	$(MAKE) own-checks
 
-own-checks: xcheck check-channels check-clocks check-floorplan scan-shift scan-shift-broken
+own-checks: xcheck xcheck-netlist check-channels check-clocks check-floorplan scan-shift scan-shift-broken
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -160,11 +160,11 @@ of the ECO plan.
        of each lane and the read-data decode come to 167 cells before any
        repair, over the 150 allowed.
      - Serious
-     - The mask folds into the existing synchronous clear of the next-
-       slice register, chosen by trial synthesis. The ECO script maps the
-       new netlist onto the base structurally, from registers, ports and
-       macro pins by name and from each changed register by position, and
-       adds only the gates that find no base twin.
+     - The changed register inputs are found by function (74 of them),
+       not by structure, and only their new logic is added, reusing every
+       base net that holds a needed function: about 94 gates and five
+       flip-flops, against a limit of 120 before repair. Trial synthesis
+       showed that the mask takes one AND2 a bit in either RTL form.
      - ECO run record, cells_added goal of the ECO sign-off.
    * - 17
      - The routed base has fill in every free site, so new cells can't be
@@ -234,7 +234,9 @@ of the ECO plan.
        not constant in the base (LANES reads 4), so it is a changed cone,
        not a new register. 17 flip-flops are new.
      - Minor
-     - Corrected in section 7.3.
+     - Corrected in section 7.3. The synthesis of the patched RTL has
+       five new registers, since the slice-causal fields of each lane
+       already exist in the base netlist with a constant input.
      - Synthesis of the patched RTL.
    * - 25
      - The frozen clock tree gets new sinks, which a comparison of sinks

@@ -648,31 +648,34 @@ constant.
 7.3 Added registers
 -------------------
 
-The registers below are new in the ECO netlist. ``u_regs.prdata_q[2]`` is
-not among them, because bit 2 of other registers is read through it in the
-base, but its fan-in changes. Each new register joins a clock net of the
-existing tree that already clocks registers of the same clock gate or clock,
-and the scan chain of a neighbouring flip-flop of the same clock.
+The synthesis of the patched RTL has five new registers. The slice-causal
+fields of ``info_wait`` and ``info`` in each lane and bit 13 of each segment
+writer's record already exist in the base netlist, because the synthesis
+keeps every named register (with a constant input there), and
+``u_regs.prdata_q[2]`` already reads bit 2 of other registers. Each new
+register joins a clock net of the existing tree that already clocks
+registers of the same clock gate or clock, and the scan chain of a
+neighbouring flip-flop of the same clock.
 
-===================================================  ======  =============================
-Register                                             Bits    Clock net joined
-===================================================  ======  =============================
-``u_regs.ctrl_q[2]``                                 1       ``pclk`` behind ``u_ctrl_gate``
-``u_regs.hold_q[2]``                                 1       ``pclk``
-``u_regs.shadow_q[2]``                               1       ``clk`` behind ``u_shadow_gate``
-``u_loader.slice_causal_q``, ``load_info_q[16]``     2       ``clk``
-``info_wait.slice_causal``, ``info.slice_causal``    2 x 4   ``clk`` behind each lane's gate
-segment writer record bit 13                         1 x 4   ``clk`` behind each lane's gate
-===================================================  ======  =============================
+====================================  ====  ====================================
+Register                              Bits  Clock net joined
+====================================  ====  ====================================
+``u_regs.ctrl_q[2]``                  1     ``pclk`` behind ``u_ctrl_gate``
+``u_regs.hold_q[2]``                  1     ``pclk``
+``u_regs.shadow_q[2]``                1     ``clk`` behind ``u_shadow_gate``
+``u_loader.slice_causal_q``           1     ``clk``
+``u_loader.load_info_q[16]``          1     ``clk``
+====================================  ====  ====================================
 
-The 17 flip-flops come with their load and clear logic. The mask is folded
-into the synchronous clear of ``next_slice_sig_q``, which changes one clear
-term a lane instead of adding a gate to each of the 64 bits. The layout change
-is held to 120 added cells before repair, which leaves 30 for buffers, and
-the figure from the synthesis of the patched RTL is checked against it before
-any layout work. The registers without a clock gate (loader, ``hold_q``)
-join a leaf net of the ungated clock, which the requirement's clock-gate
-leaf is read to include.
+Only 74 register inputs change in function: the 64 bits of
+``next_slice_sig_q``, ``info_wait.slice_causal`` of each lane,
+``u_regs.prdata_q[2]`` and the five new registers. The mask takes one AND2
+for each bit of ``next_slice_sig_q`` in either RTL form (clear term or data
+term), 64 in all. Reusing every base net, the change needs about 94 gates and
+the five flip-flops, against a limit of 120 cells before repair that leaves
+30 for buffers. The registers without a clock gate (loader, ``hold_q``) join
+a leaf net of the ungated clock, which the requirement's clock-gate leaf is
+read to include.
 
 7.4 Layout change
 -----------------
