@@ -105,7 +105,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ----------------------------------------------------------------------------
 # scan_en tree
 # ----------------------------------------------------------------------------
-# Each chain gets its own tree: a buffer for every 16 flip-flops in chain
+# Each chain gets its own tree: a buffer for every 32 flip-flops in chain
 # order, a buffer for every 8 of those, and so on up to one per chain. From
 # west to east, trunk buffers drive four of the chain buffers and clock gates
 # each, and a root buffer drives the trunks. The tree is
@@ -150,7 +150,7 @@ set scan_en [$block findNet scan_en]
 set tops    {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set loads [lmap inst [lindex $members $chain] { $inst findITerm SE }]
-  set loads [buffer_runs $loads 16 BUFx6f_ASAP7_75t_L scan_en_${chain}_leaf]
+  set loads [buffer_runs $loads 32 BUFx6f_ASAP7_75t_L scan_en_${chain}_leaf]
   set level 1
   while {[llength $loads] > 1} {
     set loads [buffer_runs $loads 8 BUFx12f_ASAP7_75t_L scan_en_${chain}_level$level]
