@@ -179,9 +179,12 @@ further transfer once the first ends. The loader samples the shadow at each
 header beat, and the block is coded and reported under that sample, whatever
 later writes do.
 
-A header beat accepted before the APB access that writes CTRL is coded with
-the old value, and one accepted after a read of STATUS has returned CFG_BUSY
-at 0 with the new value. A header accepted between the two may take either,
+The loader samples the shadow as it takes the header beat out of its
+two-beat input buffer, which can be later than the beat's acceptance at the
+port while every lane is full. A block whose second coefficient beat was
+accepted before the APB access that writes CTRL is coded with the old value,
+and a block whose header is accepted after a read of STATUS has returned
+CFG_BUSY at 0 with the new value. A block between the two may take either,
 and its BLOCK record shows which (bit 12 for BYPASS, bit 13 for
 SLICE_CAUSAL).
 

@@ -611,7 +611,8 @@ decoder can decode slice z without any state of slice z + 1. The bit resets to
 0 and reads back as written. It reaches the core through the same transfer
 as ENABLE and BYPASS (interface specification, section 3) and is sampled with
 them at a block's header beat, so a write with blocks in flight changes only
-the blocks whose header arrives after the transfer completes. The header word
+the blocks that start after the transfer completes (interface specification,
+section 3, gives the exact window). The BLOCK record
 of every block in the stream carries the value that the block was coded with
 (bit 13). With the bit clear the ECO revision produces exactly the streams of
 the base revision.

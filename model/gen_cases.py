@@ -197,11 +197,79 @@ def short_blocks(rng):
     return blocks
 
 
+# A probe is a list of (x, y, z, word) entries, the coded coefficient first.
+# Zero words are positions that the other probes must keep clear of. The
+# largest magnitude is 0x0800, so every block has top plane 11, and with
+# BYPASS set its SPs and MRPs are raw from plane 7 down.
+def next_slice_probe(kind, rng, x, y, z):
+    up = y - 1 if y > 0 else y + 1
+    side = x - 1 if x > 0 else x + 1
+    word = lambda magnitude: signed(magnitude, rng.getrandbits(1))
+
+    # Significant only in slice z + 1
+    if kind == "sp arithmetic":
+        return [(x, y, z, word(0x0200)), (x, y, z + 1, word(0x0800))]
+    if kind == "sp raw":
+        return [(x, y, z, word(0x0024)), (x, y, z + 1, word(0x0100))]
+    if kind == "first refinement":
+        return [(x, y, z, word(0x0600)), (x, y, z + 1, word(0x0600))]
+    if kind == "run-length entry":
+        stripe = 4 * (y >> 2)
+        return [(x, y, z, 0)] + [(x, row, z, 0) for row in range(stripe, stripe + 4) if row != y] \
+            + [(x, y, z + 1, word(0x0400))]
+
+    # Slice z + 1 and one neighbour in slice z
+    if kind == "diagonal":
+        return [(x, y, z, word(0x0100)), (side, up, z, word(0x0800)), (x, y, z + 1, word(0x0800))]
+    if kind == "horizontal":
+        return [(x, y, z, word(0x0100)), (side, y, z, word(0x0800)), (x, y, z + 1, word(0x0800))]
+    if kind == "vertical":
+        return [(x, y, z, word(0x0100)), (x, up, z, word(0x0800)), (x, y, z + 1, word(0x0800))]
+
+    # Significant only in slice z - 1
+    assert kind == "previous slice"
+    return [(x, y, z, word(0x0100)), (x, y, z - 1, word(0x0800))]
+
+
+NEXT_SLICE_KINDS = ("sp arithmetic", "sp raw", "first refinement", "run-length entry",
+                    "diagonal", "horizontal", "vertical")
+
+
+def apart(probe, placed):
+    """True if no entry of probe is next to an entry of a placed probe, in its slice or a slice beside it."""
+    return all(abs(z - other_z) > 1 or max(abs(x - other_x), abs(y - other_y)) > 1
+               for x, y, z, _ in probe for other in placed for other_x, other_y, other_z, _ in other)
+
+
+def next_slice_layout(rng, index):
+    """Probes of block index, each kind at slice (kind + index) mod 7, and one in slice 7."""
+    layout = {}
+    for number, kind in enumerate(NEXT_SLICE_KINDS + ("previous slice",)):
+        z = 7 if number == len(NEXT_SLICE_KINDS) else (number + index) % 7
+        while True:
+            probe = next_slice_probe(kind, rng, rng.randrange(16), rng.randrange(16), z)
+            if apart(probe, layout.values()):
+                break
+        layout[kind] = probe
+    return layout
+
+
+def next_slice_blocks(rng):
+    # Lane i codes blocks i and 4 + i after a reset, so bands i and 3 - i
+    blocks = []
+    for index, band in enumerate((0, 1, 2, 3, 3, 2, 1, 0)):
+        layout = next_slice_layout(rng, index)
+        coefs = points({(x, y, z): word for probe in layout.values() for x, y, z, word in probe})
+        blocks.append((f"next slice only, band {band}", band, coefs))
+    return blocks
+
+
 CASES = {
-    "directed": (101, directed_blocks),
-    "workload": (202, workload_blocks),
-    "random":   (303, random_blocks),
-    "short":    (404, short_blocks),
+    "directed":   (101, directed_blocks),
+    "workload":   (202, workload_blocks),
+    "random":     (303, random_blocks),
+    "short":      (404, short_blocks),
+    "next_slice": (505, next_slice_blocks),
 }
 
 

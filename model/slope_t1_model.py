@@ -585,11 +585,12 @@ class _PlaneCoder:
     the encoder can use nothing that the decoder lacks.
     """
 
-    def __init__(self, band, slice_causal, magnitude, negative):
+    def __init__(self, band, slice_causal, magnitude, negative, slices=SIZE_Z):
         self.band         = band
         self.slice_causal = slice_causal
         self.magnitude    = magnitude
         self.negative     = negative
+        self.positions    = 256 * slices
         self.significant  = [0] * NUM_COEFS
         self.refined      = [0] * NUM_COEFS
         self.plane        = None
@@ -670,7 +671,7 @@ class _PlaneCoder:
 
     def significance_pass(self, side, coded):
         distortion = 0
-        for q in range(NUM_COEFS):
+        for q in range(self.positions):
             if self.s0[q]:
                 continue
             ctx = self.zero_context(q, PASS_SP)
@@ -687,7 +688,7 @@ class _PlaneCoder:
 
     def refinement_pass(self, side, coded):
         distortion = 0
-        for q in range(NUM_COEFS):
+        for q in range(self.positions):
             if not self.s0[q]:
                 continue
             ctx = self.refinement_context(q)
@@ -701,7 +702,7 @@ class _PlaneCoder:
     def cleanup_pass(self, side, coded):
         plane = self.plane
         distortion = 0
-        for column in range(0, NUM_COEFS, 4):
+        for column in range(0, self.positions, 4):
             rows = range(column, column + 4)
             members = [not self.s0[q] and not self.sp_coded[q] for q in rows]
             first = 0
@@ -805,17 +806,20 @@ def encode_block(coefs, band, bypass, slice_causal, tag=0):
     return result
 
 
-def decode_block(passes, band, bypass, slice_causal, zero_planes):
+def decode_block(passes, band, bypass, slice_causal, zero_planes, slices=SIZE_Z):
     """Rebuild the coefficients (flat raster order) from the pass segments.
 
     passes holds one segment (a byte sequence or a PassResult) for each pass
-    from index 0. A shorter list decodes the leading passes only.
+    from index 0. A shorter list decodes the leading passes only. With fewer
+    slices, every pass stops after slice slices - 1, and the later slices are
+    never decoded. The decoder then has no state of them, so they read as
+    insignificant and come back as zero.
     """
     magnitude = [0] * NUM_COEFS
     negative = [0] * NUM_COEFS
     if zero_planes < 15:
         top = 14 - zero_planes
-        engine = _PlaneCoder(band, bool(slice_causal), magnitude, negative)
+        engine = _PlaneCoder(band, bool(slice_causal), magnitude, negative, slices)
         for (index, kind, plane, raw), coded_in in zip(pass_layout(top, bypass), passes):
             segment = coded_in.segment if isinstance(coded_in, PassResult) else list(coded_in)
             if kind == PASS_SP or plane == top:

@@ -641,3 +641,125 @@ def test_committed_cases_are_current(tmp_path):
     for file_name in sorted(os.listdir(tmp_path)):
         with open(tmp_path / file_name) as fresh, open(os.path.join(CASES_DIR, file_name)) as kept:
             assert fresh.read() == kept.read(), file_name
+
+
+# ============================================================================
+# Slice-causal coding
+# ============================================================================
+
+def decode_slice_by_slice(result, band, bypass):
+    """Decode each slice z from slices 0 to z alone, with slice z + 1 insignificant."""
+    decoded = [0] * model.NUM_COEFS
+    for z in range(model.SIZE_Z):
+        partial = decode_block(result.passes, band, bypass, 1, result.zero_planes, slices=z + 1)
+        assert not any(partial[256 * (z + 1):])
+        decoded[256 * z:256 * (z + 1)] = partial[256 * z:256 * (z + 1)]
+    return decoded
+
+
+@pytest.mark.parametrize("density", ["exponential", "sparse", "small", "mixed"])
+@pytest.mark.parametrize("bypass", [0, 1])
+def test_slice_causal_decodes_slice_by_slice(density, bypass):
+    rng = random.Random(f"slice-{density}-{bypass}")
+    band = rng.randrange(4)
+    coefs = random_block(rng, density)
+    result = encode_block(coefs, band, bypass, 1)
+    assert decode_slice_by_slice(result, band, bypass) == normalized(coefs)
+
+
+@pytest.mark.parametrize("density", ["exponential", "sparse", "small", "mixed"])
+def test_base_stream_needs_the_next_slice(density):
+    rng = random.Random(f"slice-{density}-base")
+    band = rng.randrange(4)
+    coefs = random_block(rng, density)
+    result = encode_block(coefs, band, 1, 0)
+    assert decode_block(result.passes, band, 1, 0, result.zero_planes) == normalized(coefs)
+    assert decode_slice_by_slice(result, band, 1) != normalized(coefs)
+
+
+# A coder whose refinement contexts ignore the option still decodes in one
+# piece, and only the slice-by-slice decoder finds that it used slice z + 1.
+def test_slice_by_slice_finds_a_next_slice_leak(monkeypatch):
+    def leaky_context(engine, q):
+        if engine.refined[q]:
+            return model.CTX_MRP_LATER
+        near = model.NEIGHBORS[q]
+        busy = any(engine.visible(n, q, model.PASS_MRP) for n in near.in_slice + near.previous)
+        busy = busy or any(engine.s0[n] for n in near.next)
+        return model.CTX_MRP_FIRST_BUSY if busy else model.CTX_MRP_FIRST_QUIET
+
+    monkeypatch.setattr(model._PlaneCoder, "refinement_context", leaky_context)
+    coefs = random_block(random.Random("slice-leak"), "exponential")
+    result = encode_block(coefs, 0, 1, 1)
+    assert decode_block(result.passes, 0, 1, 1, result.zero_planes) == normalized(coefs)
+    assert decode_slice_by_slice(result, 0, 1) != normalized(coefs)
+
+
+# The first four blocks of the case, one a band
+def test_next_slice_case_decodes_slice_by_slice():
+    seed, maker = gen_cases.CASES["next_slice"]
+    for _, band, coefs in maker(random.Random(seed))[:4]:
+        assert decode_slice_by_slice(encode_block(coefs, band, 1, 1), band, 1) == normalized(coefs)
+
+
+def plane_views(coefs, band, slice_causal):
+    """Engines that hold the encoder's view of each bit-plane, by plane."""
+    result = encode_block(coefs, band, 1, slice_causal)
+    views = {}
+    refined = [0] * model.NUM_COEFS
+    for state in result.planes:
+        engine = model._PlaneCoder(band, slice_causal, None, None)
+        engine.s0, engine.spn, engine.cun = state.s0, state.spn, state.cun
+        engine.sp_coded = state.sp_coded
+        engine.refined = list(refined)
+        views[state.plane] = engine
+        refined = [old | new for old, new in zip(refined, state.mrp_coded)]
+    return result, views
+
+
+def run_length_entry(view, column):
+    rows = range(column, column + 4)
+    return all(not view.s0[q] and not view.sp_coded[q] and view.zero_context(q, model.PASS_CUP) == 0
+               for q in rows)
+
+
+# SP context of the probe's coefficient in plane 10: band -> (base, masked)
+PROBE_CONTEXTS = {
+    "diagonal":   {0: (2, 1), 1: (2, 1), 2: (2, 1), 3: (6, 3)},
+    "horizontal": {0: (6, 5), 1: (3, 3), 2: (6, 5), 3: (4, 1)},
+    "vertical":   {0: (3, 3), 1: (6, 5), 2: (3, 3), 3: (4, 1)},
+}
+
+
+def probe_effect(kind, views, entries):
+    x, y, z, _ = entries[0]
+    q = model.scan_index(x, y, z)
+    if kind in ("sp arithmetic", "previous slice"):
+        return views[10].sp_coded[q]
+    if kind == "sp raw":
+        return views[7].sp_coded[q]
+    if kind == "first refinement":
+        return views[9].refinement_context(q)
+    if kind == "run-length entry":
+        return run_length_entry(views[9], q & ~3)
+    return views[10].zero_context(q, model.PASS_SP)
+
+
+# Every probe of every block of the case, at its own position
+def test_next_slice_case_probes():
+    expected = {"sp arithmetic": (1, 0), "sp raw": (1, 0), "first refinement": (15, 14),
+                "run-length entry": (False, True), "previous slice": (1, 1)}
+    seed, maker = gen_cases.CASES["next_slice"]
+    rng = random.Random(seed)
+    for index, (_, band, coefs) in enumerate(maker(random.Random(seed))):
+        layout = gen_cases.next_slice_layout(rng, index)
+        base, base_views = plane_views(coefs, band, 0)
+        _, masked_views = plane_views(coefs, band, 1)
+        assert base.top_plane == 11
+        assert [coded.raw for coded in base.passes if coded.kind == model.PASS_SP and coded.plane in (8, 7)] \
+            == [False, True]
+        assert {entries[0][2] for kind, entries in layout.items() if kind != "previous slice"} == set(range(7))
+        for kind, entries in layout.items():
+            want = PROBE_CONTEXTS[kind][band] if kind in PROBE_CONTEXTS else expected[kind]
+            got = (probe_effect(kind, base_views, entries), probe_effect(kind, masked_views, entries))
+            assert got == want, (index, kind)
