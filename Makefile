@@ -141,7 +141,24 @@ signoff: final
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j 6
 	$(MAKE) own-checks
 
-own-checks: xcheck xcheck-netlist check-channels check-clocks check-floorplan scan-shift scan-shift-broken
+own-checks: xcheck xcheck-netlist check-channels check-clocks check-floorplan check-cells test-check-cells \
+            scan-shift scan-shift-broken
+
+# Placed cells against the corrected plan (specification, section 3.6)
+PLANNED_CELLS := 73600
+
+.PHONY: check-cells test-check-cells
+check-cells:
+	python3 scripts/check_cells.py $(RESULTS)/6_final.def --plan $(PLANNED_CELLS)
+
+# The check must fail on the mission's estimate and on a cut DEF.
+test-check-cells:
+	@if python3 scripts/check_cells.py $(RESULTS)/6_final.def --plan 48000 > /dev/null; then \
+	   echo "check_cells.py passed against 48,000"; exit 1; fi
+	@head -c 200000 $(RESULTS)/6_final.def > $(FLOW_BUILD)/cut.def
+	@if python3 scripts/check_cells.py $(FLOW_BUILD)/cut.def --plan $(PLANNED_CELLS) > /dev/null; then \
+	   echo "check_cells.py passed a cut DEF"; exit 1; fi
+	@echo "check_cells.py rejects the mission's estimate and a cut DEF"
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -402,6 +402,57 @@ length[14:0]        out    segment length, valid with done
 The coder takes one decision every cycle while ``out_ready`` is high,
 including back-to-back decisions in one context.
 
+3.6 Planned size
+----------------
+
+The mission's estimate of about 48,000 placed cells assumed about 1.5 cells
+a register. In ASAP7 with full scan a register costs about three cells: a
+scan flip-flop with a QN output only, an inverter for the true output, and an
+AO32 for its enable and synchronous reset, since no scan flip-flop has
+either. Synthesis cannot turn these enables into clock gates, because every
+enable includes the synchronous reset (the synthesis tool reports that no
+enable can be taken). The plan is therefore corrected from synthesis, unit by
+unit, as the table shows. Each unit was synthesized as its own top with the
+block's script; the whole block's synthesis shares logic across unit
+boundaries, so the rows sum to slightly less than its total.
+
+=====================  ==========  ==================  ====================
+Unit                   Instances   Cells (registers)   Cells in the block
+                                   each
+=====================  ==========  ==================  ====================
+coding lane            4           15,714 (3,083)      62,856
+  context modeler      1 a lane    3,643 (790)
+  MQ coder             3 a lane    2,013 (285)
+  decision queue       3 a lane    860 (194)
+  distortion           1 a lane    882 (147)
+  segment writer       1 a lane    3,346 (826)
+coefficient loader     1           1,372 (419)         1,372
+output packer          1           2,030 (545)         2,030
+APB registers          1           773 (206)           773
+top, resets, glue      1           1,709 (6)           1,709
+whole block                        68,740 (13,508)     68,740
+=====================  ==========  ==================  ====================
+
+The sub-units of a lane sum to more than the lane, whose synthesis shares
+their boundary logic. The 18 macros are counted among the cells of their
+units. The layout adds the cells below to the 68,722 standard cells of
+synthesis.
+
+==========================  ======  ==========================================
+Layout addition             Cells   Basis
+==========================  ======  ==========================================
+clock tree                  700     one buffer for about 20 sinks, 6 gates
+scan_en tree                520     one buffer for 32 flip-flops, three levels
+scan ports and lockup       17      a buffer for each scan output, one latch
+setup repair                2,400   run r4
+hold repair                 900     section 5.1, run r4
+port buffers and slew        330     run r4
+corrected plan              73,600
+==========================  ======  ==========================================
+
+The project's own cell check holds the placed cells to the corrected plan
+with 5% margin.
+
 4. Floorplan
 ============
 
