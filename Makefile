@@ -52,6 +52,7 @@ include tools/tools.mk
 include tools/scan.mk
 include tools/views.mk
 include eco/eco.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

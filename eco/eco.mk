@@ -69,3 +69,62 @@ eco-synth: eco-src
 .PHONY: clean-eco
 clean-eco:
 	rm -rf $(ECO_BUILD)
+
+# ----------------------------------------------------------------------------
+# Mapping onto the routed base
+# ----------------------------------------------------------------------------
+# The base is any routed run folder of the base revision.
+ECO_BASE_RESULTS ?= $(RESULTS)
+ECO_MAP_DIR       = $(ECO_BUILD)/map
+ECO_FLOW          = $(ECO_BUILD)/flow
+ECO_RESULTS       = $(ECO_FLOW)/results/asap7/$(DESIGN)/eco
+ECO_PATCH         = $(ECO_MAP_DIR)/patch.tcl
+
+# The base is followed by content: the stamp changes only when the base's
+# final database or netlist does, wherever the run folder lies.
+ECO_BASE_STAMP = $(ECO_BUILD)/base.md5
+
+$(ECO_BASE_STAMP): FORCE
+	@mkdir -p $(ECO_BUILD)
+	@cd $(ECO_BASE_RESULTS) && md5sum 6_final.odb 6_final.v 6_final.def > $(abspath $@).new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(ECO_PATCH): $(ECO_NETLIST) $(ECO_BASE_STAMP) eco/eco_map.py
+	@mkdir -p $(ECO_MAP_DIR)
+	python3 eco/eco_map.py --base $(ECO_BASE_RESULTS)/6_final.v --eco $(ECO_NETLIST) \
+	  $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) \
+	  --patch $@ --report $(ECO_MAP_DIR)/map.txt --workdir $(ECO_MAP_DIR)
+
+.PHONY: eco-map
+eco-map: $(ECO_PATCH)
+
+# ----------------------------------------------------------------------------
+# Frozen macros and power grid
+# ----------------------------------------------------------------------------
+.PHONY: check-frozen test-check-frozen
+check-frozen: $(ECO_RESULTS)/6_final.def
+	python3 scripts/check_frozen.py $(ECO_BASE_RESULTS)/6_final.def $<
+
+# Copies of the ECO layout with one macro moved and one power wire shifted
+# must both fail, each on its own rule.
+ECO_FROZEN_DIR = $(ECO_BUILD)/frozen
+
+test-check-frozen: $(ECO_RESULTS)/6_final.def
+	@mkdir -p $(ECO_FROZEN_DIR)
+	awk '!done && / fake[a-z_0-9x]+ \+ (FIXED|PLACED) \( / { sub(/\( [0-9]+ /, "( 1000 "); done = 1 } { print }' \
+	  $< > $(ECO_FROZEN_DIR)/macro_moved.def
+	awk '/^SPECIALNETS/ { special = 1 } special && !done && / NEW M[0-9]/ { sub(/\( /, "( 1"); done = 1 } { print }' \
+	  $< > $(ECO_FROZEN_DIR)/power_shifted.def
+	@for case in macro_moved:"moved from" power_shifted:"wires differ"; do \
+	   name=$${case%%:*}; rule=$${case#*:}; \
+	   if python3 scripts/check_frozen.py $(ECO_BASE_RESULTS)/6_final.def $(ECO_FROZEN_DIR)/$$name.def \
+	        > $(ECO_FROZEN_DIR)/$$name.log; then \
+	     echo "check_frozen.py passed $$name.def"; exit 1; fi; \
+	   grep -q "FAIL: .*$$rule" $(ECO_FROZEN_DIR)/$$name.log || { echo "check_frozen.py missed: $$rule"; exit 1; }; \
+	   grep "FAIL" $(ECO_FROZEN_DIR)/$$name.log; \
+	 done
+	@rm -f $(ECO_FROZEN_DIR)/*.def
+	@echo "check_frozen.py rejects a moved macro and a shifted power wire"
