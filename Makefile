@@ -123,7 +123,7 @@ early: place
 ci-flow: synth check-floorplan test-check-floorplan early
 
 .PHONY: ci model-test bench
-ci: model-test bench xcheck ci-flow equiv-place
+ci: model-test bench bench-eco xcheck ci-flow equiv-place
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -132,15 +132,30 @@ model-test:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4
 
+# The ECO revision's bench on its patched copy
+bench-eco: eco-src
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco -j 4
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off command on the routed design, then the project's own
-# checks of what it does not measure.
-.PHONY: signoff own-checks
+# The whole sign-off command on each revision's routed design, then the
+# project's own checks of what it does not measure. The ECO revision is laid
+# out on the base's final database.
+.PHONY: signoff own-checks signoff-eco own-checks-eco
 signoff: final
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j 6
 	$(MAKE) own-checks
+	$(MAKE) signoff-eco
+
+ECO_RUN = FLOW_BUILD=$(ECO_FLOW) RESULTS=$(ECO_RESULTS)
+
+signoff-eco: eco-final
+	signoff run signoff/$(DESIGN)_eco.toml -D base=$(RESULTS) -D flow=$(ECO_FLOW) -j 6
+	$(MAKE) own-checks-eco
+
+own-checks-eco: check-frozen test-check-frozen eco-equiv
+	$(MAKE) $(ECO_RUN) xcheck-netlist check-channels check-clocks check-cells scan-shift scan-shift-broken
 
 own-checks: xcheck xcheck-netlist check-channels check-clocks check-floorplan check-cells test-check-cells \
             scan-shift scan-shift-broken

@@ -600,6 +600,9 @@ dict for {name net} $touched_nets {
 }
 note "nets rerouted $rerouted"
 global_route -end_incremental
+
+# The global route of the revision, for the per-channel overflow check
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
