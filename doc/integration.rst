@@ -34,6 +34,28 @@ block for assertion and release. Each must stay low for at least 4 cycles of
 its running clock. Either may be applied alone; the interface specification
 (section 4) gives what each does.
 
+The chip balances its clock tree against the block's insertion delay at each
+clock port, which the table gives from the project's clock check on run r4
+(SS, extracted parasitics). The port budgets of section 3 count from the
+mean arrival at the port registers. The ECO revision moves no clock cell, and
+its figures differ by under 1 ps.
+
+=========  ==================  ====================  ======================
+Clock      Mean insertion      Port registers        Skew at port registers
+=========  ==================  ====================  ======================
+clk        306.6 ps            303.5 ps (531)        4.6 ps
+pclk       131.2 ps            131.2 ps (37)         8.3 ps
+=========  ==================  ====================  ======================
+
+The memories are clocked about 60 ps ahead of the registers on purpose
+(specification, section 5.1), so their clock pins arrive at 240 to 253 ps.
+
+The block is delivered in two revisions with the same outline, pins, ports
+and timing views: ``slope_t1`` (base) and ``slope_t1_eco``, which adds the
+SLICE_CAUSAL bit (CTRL bit 2). A chip that will never set the bit can take
+either. The ECO revision with the bit clear codes every block exactly as the
+base does.
+
 3. Port timing
 ==============
 
@@ -57,6 +79,23 @@ Full scan uses 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
 mode the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act
 directly. In functional operation ``scan_en``, ``test_mode`` and ``scan_in``
 must be held low.
+
+The table gives each chain's length in flip-flops. Every chain inverts at
+each flip-flop, because the scan flip-flops have only an inverted output, so
+a chain passes data true or inverted by its length. Chain 0 begins with the
+41 ``pclk`` flip-flops (43 in the ECO revision), followed by a lockup latch (``scan_lockup``, a
+DLLx1 on ``pclk``) and the ``clk`` flip-flops, so both clocks must pulse in
+shift. The others hold ``clk`` flip-flops only.
+
+=========  ==========================  ===============  ===============
+Chain      Ports                       Base (r4)        ECO revision
+=========  ==========================  ===============  ===============
+0          scan_in[0], scan_out[0]     838              840
+1          scan_in[1], scan_out[1]     838              838
+2 to 8     scan_in[i], scan_out[i]     837              837
+9          scan_in[9], scan_out[9]     837              840
+10 to 15   scan_in[i], scan_out[i]     837              837
+=========  ==========================  ===============  ===============
 
 5. Power
 ========

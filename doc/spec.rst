@@ -555,8 +555,8 @@ buffers are expected, mostly on scan paths between registers of different
 leaves of the tree.
 
 The tree builds the offset by delaying the registers' leaves rather than by
-advancing the macros, so the registers' mean insertion is about 320 ps at SS
-(267 ps in run r2 without the offset). Port budgets count from that mean, so
+advancing the macros, so the registers' mean insertion is about 310 ps at SS
+(306.6 ps in run r4, against 267 ps in run r2 without the offset). Port budgets count from that mean, so
 the ports lose nothing by it.
 
 5.2 Crossings

@@ -25,6 +25,8 @@ r1-pl   86c639e  detailed placement  +102   0      -9     n/a       n/a    72,64
 r1      86c639e  GDS                 +124   0      +3     0         0      87,384     28,647 (62%)
 r1-so   86c639e  whole sign-off      see r1.rst
 r2      8705ae9  GDS, sign-off part  +128   0      +3     0         0      87,130     28,616 (62%)
+r3      8b49e31  whole sign-off      +101   0      +8     0         0      75,440     27,495 (60.0%)
+r4      0c20922  whole sign-off      +100   0      +7     0         0      73,320     27,346 (59.7%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -38,3 +40,7 @@ registers; it is kept for its cell count only.
   sign-off run.
 * ``r2.rst``: the power grid joined layer by layer, which clears the DRC
   faults of r1.
+* ``r3.rst``: the memories clocked 60 ps ahead of their registers and the
+  hold margin derived from sign-off, which remove 11,800 hold buffers.
+* ``r4.rst``: scan chains ordered by clock leaf after the tree; SIGNOFF PASS
+  on the base revision, recorded in ``signoff.csv``.
