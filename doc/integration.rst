@@ -218,3 +218,26 @@ The clock pin of each model carries the insertion delay of the tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``), and the clock-to-output
 arcs include it. The arcs carry no timing derate, so the derates of the top
 apply to them as to any other cell of the top.
+
+7. Channels and SRAM pins
+=========================
+
+Global routing of both revisions ends with no overflow in any channel between
+macros, and the router's checker finds no violation at any SRAM pin. The
+table gives the project's per-channel check on run r4 and on the ECO
+revision laid out on it, which gave the same figures.
+
+=====================  ===============  ===============  ======  ========  =======
+Channel                x (um)           y (um)           Gcells  Overflow  Markers
+=====================  ===============  ===============  ======  ========  =======
+east                   238.22 - 256.44  86.64 - 170.64   4704    0         0
+lane0_north            17.81 - 43.70    86.64 - 170.64   6762    0         0
+lane0_south            9.46 - 43.66     1.08 - 34.68     3540    0         0
+lane1_north            77.14 - 102.98   86.64 - 170.64   6762    0         0
+lane1_south            68.74 - 102.98   1.08 - 34.68     3540    0         0
+lane2_north            136.42 - 162.26  86.64 - 170.64   6762    0         0
+lane2_south            128.06 - 162.26  1.08 - 34.68     3540    0         0
+lane3_north            195.70 - 221.50  86.64 - 170.64   6762    0         0
+lane3_south            187.34 - 221.50  1.08 - 34.68     3540    0         0
+lane3_south_east_edge  238.22 - 273.19  1.08 - 43.08     4514    0         0
+=====================  ===============  ===============  ======  ========  =======
