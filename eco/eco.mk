@@ -51,9 +51,13 @@ ECO_BASE_NETLIST ?= $(SYNTH_NETLIST)
 ECO_CELL_LINE := '^ +([A-Za-z0-9]+_ASAP7_75t_[A-Z]+|fake(ram|regfile)_[0-9x]+) '
 ECO_FLOP_LINE := '^ +DFF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ '
 
-.PHONY: eco-synth
-eco-synth: eco-src
+# The base's synthesis rule runs in a make of its own, which reads the
+# copy's design.json for its sources.
+$(ECO_NETLIST): $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json synth
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
 	@test -f $(ECO_BASE_NETLIST) || { echo "no base netlist $(ECO_BASE_NETLIST)"; exit 1; }
 	@grep -E $(ECO_FLOP_LINE) $(ECO_BASE_NETLIST) | awk '{print $$2}' | sed 's/^\\//; s/\$$.*//' | sort > $(ECO_SYNTH_DIR)/base_registers.txt
 	@grep -E $(ECO_FLOP_LINE) $(ECO_NETLIST) | awk '{print $$2}' | sed 's/^\\//; s/\$$.*//' | sort > $(ECO_SYNTH_DIR)/eco_registers.txt
