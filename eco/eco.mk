@@ -52,9 +52,12 @@ ECO_CELL_LINE := '^ +([A-Za-z0-9]+_ASAP7_75t_[A-Z]+|fake(ram|regfile)_[0-9x]+) '
 ECO_FLOP_LINE := '^ +DFF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ '
 
 # The base's synthesis rule runs in a make of its own, which reads the
-# copy's design.json for its sources.
+# copy's design.json for its sources. That make builds the same file by the
+# base's rule, so this rule stays out of it.
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(ECO_SYNTH_DIR)))
 $(ECO_NETLIST): $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_SRC)/design.json synth
+endif
 
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
