@@ -23,10 +23,12 @@ s0      none     synthesis           n/a    n/a    n/a    n/a       n/a    71,05
 s1      51cdd08  synthesis           -161   -51k   n/a    n/a       n/a    68,740     25,503
 r1-pl   86c639e  detailed placement  +102   0      -9     n/a       n/a    72,642     27,407 (59.4%)
 r1      86c639e  GDS                 +124   0      +3     0         0      87,384     28,647 (62%)
-r1-so   86c639e  whole sign-off      see r1.rst
+r1-so   86c639e  whole sign-off      +134   0      +2     0         422    87,384     28,647 (62%)
 r2      8705ae9  GDS, sign-off part  +128   0      +3     0         0      87,130     28,616 (62%)
 r3      8b49e31  whole sign-off      +101   0      +8     0         0      75,440     27,495 (60.0%)
 r4      0c20922  whole sign-off      +100   0      +7     0         0      73,320     27,346 (59.7%)
+eco1-a  87a35b6  ECO, sign-off       +100   0      +9     0         0      73,423     27,357 (59.7%)
+eco1    53682de  ECO, sign-off       +100   0      +9     0         0      73,423     27,357 (59.7%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -44,3 +46,6 @@ registers; it is kept for its cell count only.
   hold margin derived from sign-off, which remove 11,800 hold buffers.
 * ``r4.rst``: scan chains ordered by clock leaf after the tree; SIGNOFF PASS
   on the base revision, recorded in ``signoff.csv``.
+* ``eco1.rst``: the functional ECO SLICE_CAUSAL on r4's routed database;
+  its first sign-off (eco1-a) failed only the limit of 12 bench runs, and the
+  run from a clean checkout (eco1) gave SIGNOFF PASS.
