@@ -104,7 +104,7 @@ The block's supply pins are its M9 straps of ``VDD`` and ``VSS`` (1.6 um
 wide, 10.8 um apart) and the M8 straps beneath them. The static drop of the
 sign-off analysis is fed over the whole length of every M9 strap, so it is the
 block's own drop from its pins to the cells, with the workload's power at the
-typical corner and the specification's macro power added. Run r2 gave 0.87%
+typical corner and the specification's macro power added. Run r4 gave 0.87%
 on ``VDD`` and 0.90% on ``VSS``.
 
 The drops of the block and of the chip's grid add. Of the 3% a rail, the

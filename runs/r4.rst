@@ -115,6 +115,9 @@ Clock insertion and skew by the project's check (SS, extracted):
    clk macro clock pins       22     240.0     248.8     253.3      13.4
    pclk APB registers         37     124.0     131.2     132.4       8.3
 
+Of the 869 hold buffers, 868 are the delay cells HB1xp67 to HB4xp67 that r3
+freed (700, 151, 12 and 5), and one is a BUFx2.
+
 The own checks passed on r4: floorplan and scan rules, per-channel overflow
 and SRAM-pin markers (0 and 0 in 10 channels), clocks, placed cells against
 the corrected plan (73,320 against 73,600), the four-state reset check on the
