@@ -150,12 +150,12 @@ parasitics therefore have the same resistance and capacitance and differ only
 in rounding. Both files are given so that the top can read one for each
 corner.
 
-The constraint files of the block source a helper of the sign-off
+The constraint files of the block source a procedure file of the sign-off
 installation, which picks the register nearest the mean clock arrival as the
 reference pin of each port budget when the file is read. The SDC views are
 written instead by the session that has read the mode's constraint file on
 the routed database, with the parasitics of both corners. They name the
-reference registers of this revision and need no helper. Their times are in
+reference registers of this revision and need no such file. Their times are in
 ps and their loads in fF, the units of the ASAP7 libraries.
 
 6.2 Building the views

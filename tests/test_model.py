@@ -16,7 +16,7 @@ from slope_t1_model import (MQDecoder, MQEncoder, RawDecoder, RawEncoder, QE_TAB
 
 
 # ============================================================================
-# Helpers
+# Common routines
 # ============================================================================
 
 class EventEncoder(MQEncoder):
