@@ -154,6 +154,14 @@ signoff-eco: eco-final
 	signoff run signoff/$(DESIGN)_eco.toml -D base=$(RESULTS) -D flow=$(ECO_FLOW) -j 6
 	$(MAKE) own-checks-eco
 
+# The release bars on both revisions (nothing may be open), once both are laid
+# out; each revision's run writes to its own folder.
+.PHONY: release
+release: final eco-final
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --release -j 6 --out build/signoff/release
+	signoff run signoff/$(DESIGN)_eco.toml -D base=$(RESULTS) -D flow=$(ECO_FLOW) --release -j 6 \
+	  --out build/signoff/release_eco
+
 own-checks-eco: check-frozen test-check-frozen eco-equiv
 	$(MAKE) $(ECO_RUN) xcheck-netlist check-channels check-clocks check-cells scan-shift scan-shift-broken
 
