@@ -24,7 +24,12 @@ SIGNOFF_SDC_DIR := /opt/signoff
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# Slow corner, LVT ahead of SLVT, then the memories' typical views.
+# Slow corner, LVT ahead of SLVT, then the memories' typical views. Without
+# FLOW_HOME every library path would start at the root, and synthesis would
+# stop on the first one: say so at once.
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: it names the folder of the flow scripts that holds the ASAP7 platform)
+endif
 NLDM           := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
                     $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
