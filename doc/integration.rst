@@ -150,6 +150,17 @@ parasitics therefore have the same resistance and capacitance and differ only
 in rounding. Both files are given so that the top can read one for each
 corner.
 
+Each timing model is written in a session that has read only its own
+corner's libraries, so that the FF model carries fast-corner delays in every
+arc, its clock-to-output included; with both corners loaded, a fast model can
+take the slow corner's clock-to-output and hide hold misses at the top. The
+models are written from a copy of the functional constraints without
+``set_driving_cell``, which would otherwise add the clock port's driving cell
+to every arc. The block leaves +6.8 ps of hold slack at FF inside it (run
+r4; +8.8 ps on the ECO revision, run eco1). A chip that times the block flat,
+with its netlist and parasitics, sees it under the chip's own clock tree and
+should confirm hold inside the block at FF in that analysis.
+
 The constraint files of the block source a procedure file of the sign-off
 installation, which picks the register nearest the mean clock arrival as the
 reference pin of each port budget when the file is read. The SDC views are
