@@ -29,6 +29,8 @@ r3      8b49e31  whole sign-off      +101   0      +8     0         0      75,44
 r4      0c20922  whole sign-off      +100   0      +7     0         0      73,320     27,346 (59.7%)
 eco1-a  87a35b6  ECO, sign-off       +100   0      +9     0         0      73,423     27,357 (59.7%)
 eco1    53682de  ECO, sign-off       +100   0      +9     0         0      73,423     27,357 (59.7%)
+rel1    96567dd  release sign-off    +100   0      +7     0         0      73,320     27,346 (59.7%)
+rel1    96567dd  release, ECO        +100   0      +9     0         0      73,423     27,357 (59.7%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -49,3 +51,5 @@ registers; it is kept for its cell count only.
 * ``eco1.rst``: the functional ECO SLICE_CAUSAL on r4's routed database;
   its first sign-off (eco1-a) failed only the limit of 12 bench runs, and the
   run from a clean checkout (eco1) gave SIGNOFF PASS.
+* ``rel1.rst``: the sign-off command's release bars on both revisions,
+  from a clean clone of the release commit; SIGNOFF PASS on both.
