@@ -40,9 +40,11 @@ FAST_CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,
                     $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*)))
 
 # DFFHQx4 has no scan twin and DFFASR no scan flop at all, so neither may be
-# used. The layout flow takes the same list on its command line because the
+# used. Of the clock gates only ICGx2 is used, the cell of the RTL's own
+# gates. The layout flow takes the same list on its command line because the
 # platform settings overwrite it otherwise.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* ICGx2p67DC_* ICGx3_* ICGx4* ICGx5* ICGx6* ICGx8* \
+            DFFHQx4_ASAP7* DFFASR*
 
 # Layout also frees the hold delay cells HB1xp67 to HB4xp67, which the
 # platform bars only as members of the *xp* group. One of them replaces a
