@@ -26,6 +26,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Register enables become clock gates of one cell, which the memory and lane
+# gates of the RTL also use. The scan flow ties each gate's test enable to
+# scan_en after the floorplan.
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+
 foreach dir $::env(RTL_INCLUDES) {
   read_rtl -include $dir
 }
@@ -46,4 +51,5 @@ report_cell_usage                  > $out_dir/cell_usage.txt
 report_estimate -path_count 4      > $out_dir/estimate.txt
 report_checks -path_count 20       > $out_dir/checks.txt
 write_register_record              $out_dir/registers.txt
+write_hints                        $out_dir/hints
 write_netlist                      $out_dir/$top.v

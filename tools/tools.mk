@@ -11,6 +11,8 @@ LAYPNR  := $(shell command -v laypnr)
 # ----------------------------------------------------------------------------
 SYNTH_LEAK_PRICE := 0.1
 SYNTH_THREADS    := 4
+SYNTH_CLOCK_GATE := ICGx2_ASAP7_75t_L
+SYNTH_CLOCK_GATE_MIN_BITS := 4
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
@@ -18,6 +20,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
