@@ -56,7 +56,7 @@ eco-equiv: $(ECO_RESULTS)/6_final.v
 	python3 scripts/drop_port.py scan_out $< $(ECO_EQUIV_DIR)/in/net.v
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  -o $(ECO_EQUIV_DIR)/in/ref.v --findings $(ECO_EQUIV_DIR)/findings.txt $(ECO_RTL_FILES)
-	cp -r $(realpath $(ECO_SYNTH_DIR))/stages $(ECO_EQUIV_DIR)/in/stages
+	cp -r $(realpath $(ECO_SYNTH_DIR))/hints $(ECO_EQUIV_DIR)/in/hints
 	sed "s|@LIBS@|$(shell echo $(SLOW_CELL_LIBS) $(MACRO_LIBS) | sed 's/\([^ ]*\)/\x27\1\x27/g; s/ /, /g')|" \
 	  tools/eqcheck.yaml > $(ECO_EQUIV_DIR)/job.yaml
 	cd $(ECO_EQUIV_DIR) && eqcheck --config job.yaml

@@ -70,7 +70,7 @@ equiv-synth: $(SYNTH_NETLIST)
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) \
 	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES)
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(realpath $(SYNTH_DIR))/stages $(EQUIV_DIR)/in/stages
+	cp -r $(realpath $(SYNTH_DIR))/hints $(EQUIV_DIR)/in/hints
 	sed "s|@LIBS@|$(shell echo $(SLOW_CELL_LIBS) $(MACRO_LIBS) | sed 's/\([^ ]*\)/\x27\1\x27/g; s/ /, /g')|" \
 	  tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
@@ -88,7 +88,7 @@ equiv-place: $(RESULTS)/3_place.odb
 	python3 scripts/drop_port.py scan_out $(PLACED_EQUIV_DIR)/placed.v $(PLACED_EQUIV_DIR)/in/net.v
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  -o $(PLACED_EQUIV_DIR)/in/ref.v --findings $(PLACED_EQUIV_DIR)/findings.txt $(RTL_FILES)
-	cp -r $(realpath $(SYNTH_DIR))/stages $(PLACED_EQUIV_DIR)/in/stages
+	cp -r $(realpath $(SYNTH_DIR))/hints $(PLACED_EQUIV_DIR)/in/hints
 	sed "s|@LIBS@|$(shell echo $(SLOW_CELL_LIBS) $(MACRO_LIBS) | sed 's/\([^ ]*\)/\x27\1\x27/g; s/ /, /g')|" \
 	  tools/eqcheck.yaml > $(PLACED_EQUIV_DIR)/job.yaml
 	cd $(PLACED_EQUIV_DIR) && eqcheck --config job.yaml
