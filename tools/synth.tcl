@@ -31,6 +31,12 @@ set_keep_registers
 # scan_en after the floorplan.
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 
+# A run for the unit table keeps every module, with logic still optimized
+# across their borders, so that each cell is counted in its unit.
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+  set_keep_hierarchy -all -across
+}
+
 foreach dir $::env(RTL_INCLUDES) {
   read_rtl -include $dir
 }

@@ -129,3 +129,25 @@ check-clocks:
 	@mkdir -p $(CHECK_DIR)
 	RESULTS_DIR=$(abspath $(RESULTS)) CHECK_DIR=$(abspath $(CHECK_DIR)) \
 	  $(LAYPNR) -threads 4 -exit -no_splash scripts/check_clocks.tcl
+
+# ----------------------------------------------------------------------------
+# Unit table
+# ----------------------------------------------------------------------------
+# A second synthesis keeps every module, with logic optimized across their
+# borders, and counts cells, registers and gates by unit. Inverters behind
+# register outputs are counted in the flat netlist.
+UNIT_DIR = $(FLOW_BUILD)/units
+
+.PHONY: unit-table
+unit-table: $(SYNTH_NETLIST)
+	@mkdir -p $(UNIT_DIR)
+	DESIGN_NAME=$(DESIGN) NUM_LANES=$(NUM_LANES) SYNTH_DIR=$(UNIT_DIR) SYNTH_BY_UNIT=1 \
+	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	$(GATESYN) tools/synth.tcl > $(UNIT_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
+	python3 scripts/unit_table.py $(UNIT_DIR)/cell_usage.txt
+	python3 scripts/register_outputs.py $(SYNTH_NETLIST)
