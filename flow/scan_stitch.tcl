@@ -158,9 +158,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend tops {*}$loads
 }
-foreach iterm [$scan_en getITerms] {
-  lappend tops $iterm
+
+# The test enables of the clock gates get a tree of their own, in runs of
+# 16 along columns of gates 30 um wide, so that no buffer drives across
+# the core.
+set column_width [expr {30 * [$block getDbUnitsPerMicron]}]
+set gate_pins [lmap entry [lsort -index 0 [lmap iterm [$scan_en getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  set column [expr {$x / $column_width}]
+  if {$column % 2} { set y [expr {-$y}] }
+  list [format "%04d %012d" $column [expr {$y + 500000000}]] $iterm
+}]] { lindex $entry 1 }]
+if {[llength $gate_pins] > 4} {
+  set gate_pins [buffer_runs $gate_pins 16 BUFx6f_ASAP7_75t_L scan_en_gates_leaf]
 }
+lappend tops {*}$gate_pins
 set tops [lmap entry [lsort -integer -index 0 [lmap iterm $tops {
   list [lindex [[$iterm getInst] getLocation] 0] $iterm
 }]] { lindex $entry 1 }]

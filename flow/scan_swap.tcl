@@ -57,6 +57,49 @@ foreach inst $flops {
 }
 puts "scan: $swapped flip-flops swapped"
 
+# ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of each gate that it infers low. In shift
+# every gate must pass the clock, so each test enable goes to scan_en, and
+# tie cells left without a load are removed.
+set retied 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  set tie ""
+  if {$net ne "NULL"} {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
+        set tie [$pin getInst]
+      }
+    }
+  }
+  if {$net ne "NULL" && $tie eq ""} continue
+  if {$tie ne ""} {
+    lappend ties $tie
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_en
+  incr retied
+}
+set unloaded 0
+foreach tie [lsort -unique $ties] {
+  set output ""
+  foreach pin [$tie getITerms] {
+    if {[$pin isOutputSignal]} { set output $pin }
+  }
+  set net [$output getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr unloaded
+  }
+}
+puts "scan: $retied clock gate test enables tied to scan_en, $unloaded tie cells removed"
+
 set plain 0
 foreach inst [$block getInsts] {
   if {[regexp {^DFF} [[$inst getMaster] getName]] && $inst ni $synchronizers} { incr plain }
