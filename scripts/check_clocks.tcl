@@ -2,8 +2,8 @@
 # check_clocks.tcl : clock insertion delay, skew and SLVT share
 # ============================================================================
 # Runs in a layout session on the final database. RESULTS_DIR names the
-# flow's results folder. SKEW_LIMIT, LATENCY_LIMIT (ps) and SLVT_LIMIT (%) may
-# be set to tighten the check. The insertion limit applies to the mean over
+# flow's results folder. SKEW_LIMIT, LATENCY_LIMIT, MACRO_OFFSET_LIMIT (ps) and
+# SLVT_LIMIT (%) may be set to tighten the check. The insertion limit applies to the mean over
 # every clk register, which is the edge the port budgets count from.
 
 proc setting {name default} {
@@ -19,6 +19,7 @@ set results        [setting RESULTS_DIR build/flow/results/asap7/slope_t1/base]
 set skew_limit     [setting SKEW_LIMIT 30]
 set latency_limit  [setting LATENCY_LIMIT 330]
 set slvt_limit     [setting SLVT_LIMIT 28]
+set offset_limit   [setting MACRO_OFFSET_LIMIT 40]
 set platform       $::env(FLOW_HOME)/platforms/asap7
 
 # ----------------------------------------------------------------------------
@@ -160,7 +161,7 @@ set pclk_all   [all_registers -clock pclk -edge_triggered -clock_pins]
 
 lassign [summarize "clk port registers"   $clk_ports]        - - - clk_port_skew
 lassign [summarize "clk all registers"    $clk_all]          - clk_mean
-summarize "clk macro clock pins" $macro_clock_pins
+lassign [summarize "clk macro clock pins" $macro_clock_pins] - - macro_latest
 lassign [summarize "pclk APB registers"   $pclk_ports]       - - - pclk_port_skew
 summarize "pclk all registers"   $pclk_all
 
@@ -197,6 +198,17 @@ foreach row $rows {
 }
 puts [format "SLVT share: %d of %d placed cells, %.2f%%" $slvt $cells $slvt_share]
 
+# Each macro is clocked ahead of the registers as useful skew, also behind
+# its clock gate; the latest macro pin gives the smallest offset.
+if {$clk_mean ne {} && $macro_latest ne {}} {
+  set macro_offset [expr {$clk_mean - $macro_latest}]
+  puts [format "smallest macro offset: %.1f ps ahead of the clk registers' mean" $macro_offset]
+  if {$macro_offset < $offset_limit} {
+    lappend failed [format "a macro clock pin is only %.1f ps ahead of the registers, under %s ps" \
+      $macro_offset $offset_limit]
+  }
+}
+
 if {[llength $macro_clock_pins] != 22} {
   lappend failed "[llength $macro_clock_pins] macro clock pins, 22 expected"
 }
@@ -216,5 +228,6 @@ if {$slvt_share > $slvt_limit} {
 if {[llength $failed] > 0} {
   fail [join $failed ", "]
 }
-puts "PASS: port skew within $skew_limit ps, mean clk insertion within $latency_limit ps, SLVT within $slvt_limit%"
+puts "PASS: port skew within $skew_limit ps, mean clk insertion within $latency_limit ps,\
+  macros at least $offset_limit ps ahead, SLVT within $slvt_limit%"
 exit 0
