@@ -87,7 +87,9 @@ the coder resynchronizes at the next header beat.
 
 A transfer takes place on a rising edge of ``clk`` with ``strm_valid`` and
 ``strm_ready`` both high. Once raised, ``strm_valid`` and the word stay until
-the transfer, except during a core reset.
+the transfer, except during a core reset. While ``strm_valid`` is low the
+fields carry no word; they hold the last word sent, or zero after a core
+reset.
 
 Each pass of a block sends its segment as words of up to eight bytes. The
 first byte of a word is in bits 7 to 0. Every word of a pass but the last

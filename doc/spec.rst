@@ -325,8 +325,10 @@ Wrappers: ``sram_256x128`` (``fakeram_256x128``), ``sram_256x64``
 and ``u_segment``; the output FIFO macros are ``u_packer.u_fifo_lo`` (data)
 and ``u_packer.u_fifo_hi`` (sideband).
 
-Every register resets synchronously (section 5.3), except the synchronizer
-stages. Core-domain units take an active-high synchronous reset ``rst``.
+Control registers reset synchronously (section 5.3). Data registers, whose
+every read is qualified by a control register, have no reset (section 8.2),
+and neither have the synchronizer stages. Core-domain units take an
+active-high synchronous reset ``rst``.
 
 3.2 Memory organization
 -----------------------
@@ -524,11 +526,14 @@ clk, pclk  shift   10 ns       35 / 8 ps            tester-driven
 
 The clock tree runs from ``clk`` at the north edge to one clock gate a lane
 (``u_clock_gate``), whose enable is the lane's busy state ORed with its
-reset. The macros' clock pins are on the register tree, not on a separate
-macro tree, and are clocked 60 ps ahead of the registers as useful skew. The register bank and the core
-shadow registers sit behind their own gates (``u_regs.u_ctrl_gate`` on
-``pclk``, ``u_regs.u_shadow_gate`` on ``clk``). Every gate's test enable is
-``scan_en``.
+reset. Behind the lane gates, synthesis turns the enable of each bank of four
+or more data registers into a clock gate (section 8.2), and each memory is
+clocked through a gate in its wrapper that opens only on an access (section
+8.4). The macros' clock pins are on the register tree, not on a separate
+macro tree, and are clocked 60 ps ahead of the registers as useful skew. The
+register bank and the core shadow registers sit behind their own gates
+(``u_regs.u_ctrl_gate`` on ``pclk``, ``u_regs.u_shadow_gate`` on ``clk``).
+Every gate's test enable is ``scan_en``.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
 derates on cells and nets and 10% on the macros, whose views are typical only.
@@ -574,8 +579,8 @@ inputs by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
 5.3 Resets
 ----------
 
-Every register resets synchronously, because ASAP7 has no scan flip-flop with
-an asynchronous reset. ``reset_sync`` passes each reset input through two
+Every register that needs a reset (section 8.2) resets synchronously,
+because ASAP7 has no scan flip-flop with an asynchronous reset. ``reset_sync`` passes each reset input through two
 flip-flops for assertion and release and gives ``rst_port`` to the port
 registers and, one cycle later, ``rst`` to the logic behind them. In test mode
 the synchronizer is bypassed.
@@ -586,7 +591,10 @@ the synchronizer is bypassed.
 Full scan uses 16 chains balanced within 5%, stitched by placement. Plain
 flip-flops are swapped for scan flip-flops after the floorplan. The ``pclk``
 flip-flops head one chain, with a lockup latch where it changes to ``clk``,
-and no chain ends on a synchronizer's first stage.
+and no chain ends on a synchronizer's first stage. Synthesis ties the test
+enable of each clock gate that it infers low. The scan flow connects every
+such test enable to ``scan_en`` after the floorplan, through a buffer tree of
+its own, so that every gate passes the clock in shift.
 
 5.5 Power
 ---------
@@ -801,3 +809,191 @@ Channels and SRAM pins                     per-channel overflow and markers
 Counts                                     cells added and moved, from
                                            sign-off's [frozen] comparison
 =========================================  ====================================
+
+8. Area and power recovery
+==========================
+
+8.1 Reason
+----------
+
+Release 1.0 (run r4) places 73,320 cells against the mission's estimate of
+about 48,000, and the sign-off power check of its release layout gives
+118.4 mW on the workload. Both follow from two facts of the netlist. Every
+register has a synchronous reset, so synthesis can take no enable as a clock
+gate (section 3.6), and each of the 13,508 registers costs a scan flip-flop,
+an inverter for its true output and an AO32 for enable and reset. Apart from
+the four lane gates and the two APB gates, every register and every memory
+of a working lane is clocked on every cycle.
+
+The power groups of the release layout are given in the table below.
+
+====================  ========  ==============================================
+Group                 mW        Content
+====================  ========  ==============================================
+macros                92.9      39.0 of fixed macro power (section 5.5) and
+                                about 54 of clock-pin energy, which the macro
+                                views charge on every edge, enabled or not
+sequential            14.8      register clock pins and internal power
+clock                 7.6       tree buffers and clock nets
+combinational         3.1
+whole block           118.4
+====================  ========  ==============================================
+
+8.2 Register rule
+-----------------
+
+A register keeps its synchronous reset if it holds control state, a valid,
+pending, busy or full bit, a counter or pointer, configuration, or drives a
+port, a memory enable or a clock gate enable, or if any of its readers uses it
+without a qualifier that a reset clears. Every other register is a data
+register. It loses its reset and loads under its own enable, which synthesis
+turns into a clock gate (ICGx2, four bits or more on one enable). A data
+register that loaded every cycle but is read only under its stage's valid bit
+loads under that bit instead, so that its clock stops while the stage is
+empty. The census (section 8.3) names the qualifier of each register that
+loses its reset.
+
+A functional clear, such as the context table at the start of a pass or the
+distortion sums at the close of a pass, stays in the function as a load of
+zero and is not a reset.
+
+Synthesis includes the reset in the gate enable of every register that keeps
+one, so the gate of such a register is open while its domain is in reset.
+Each lane gate is enabled by the lane's busy state ORed with the reset, as
+before.
+
+8.3 Register census
+-------------------
+
+The census lists every register group of each unit with its bits for one
+instance, whether it keeps its reset and why, or else the register that
+qualifies every read of it or the write that always comes first, its enable
+and the gate that clocks it. A gate of ``lane`` means the lane gate alone,
+``synthesis`` a gate that synthesis infers from the enable, and ``none`` the
+free-running clock. The RTL holds 13,512 register bits by this count, of which
+synthesis keeps 13,508 as registers.
+
+.. include:: census.rst
+
+8.4 Memory clocks
+-----------------
+
+Each memory wrapper holds a clock gate in front of the macro's clock pin,
+enabled by the macro's own enable, so a macro is clocked only in a cycle in
+which it is read or written. The two-port flag array has one gate for each
+port. A macro's read data is held between accesses whether its clock runs or
+not, so the gate changes no value that any reader sees. Each gate's test
+enable is ``scan_en``.
+
+The table gives the share of workload cycles in which each memory is
+accessed, from the activity of the release layout's power run, and the share
+of its clock-pin energy that the gate saves.
+
+==================  =====  =================================  ======  =======
+Memory              Count  Idle while                         Access  Saving
+==================  =====  =================================  ======  =======
+coefficient buffer  8      waiting for its lane, and between  13%     87%
+                           reads of a stripe column
+flag array, read    4      between stripe columns             25%     75%
+flag array, write   4      between stripe columns             50%     50%
+segment buffer      4      bytes assemble in registers        7%      93%
+output FIFO         2      the stream port takes every word   0%      100%
+==================  =====  =================================  ======  =======
+
+With 2.34 mW of clock-pin power for each 256x128 and 256x64 macro and for
+each port of the flag array, the gates save about
+8 x 2.03 + 4 x 1.76 + 4 x 1.17 + 4 x 2.18 + 2 x 2.42 = 41.5 mW of the macro
+group. The figures rest on the macros' typical-only views and are estimates.
+
+The macros keep their clock 60 ps ahead of the registers around them (section
+5.1). The latency that the tree builds as skew stays on the macro clock pins,
+behind their gates, and the clock check of the layout reports the offset that
+each macro receives.
+
+8.5 Expected saving
+-------------------
+
+The saving in cells follows from the census. A register that loses its reset
+and has an enable of four bits or more drops its AO32, and one that keeps
+its reset and loads every cycle keeps its AND gate. Synthesis of the changed
+RTL gives the figures below against release 1.0. The scan flow removes the
+tie cell of every inferred gate after the floorplan.
+
+=============================  ===========  ===========
+Figure                         Release 1.0  Release 1.1
+=============================  ===========  ===========
+register bits behind a         0            10,680
+synthesis gate
+synthesis clock gates          0            1,032
+memory clock gates             0            22
+synthesis cells                68,628       56,240
+of which gate tie cells        0            1,032
+=============================  ===========  ===========
+
+The layout adds more clock tree, because each gate drives a subtree of its
+own, and more hold buffers, because registers behind different gates see
+more skew (about 1,300 and 1,700 cells, against 698 and 869 in run r4). The
+other additions stay near those of run r4 (section 3.6). The placed design is
+therefore expected at about 55,200 + 5,900 = 61,100 cells. The project's goal
+is 62,500 placed cells.
+
+Power falls in three groups. The memory gates save about 41.5 mW of the macro
+group (section 8.4). The 10,680 gated register bits draw about 79% of the
+sequential group's 14.8 mW. Their enables are open for a share of the cycles
+that the census cannot give exactly; at one cycle in two the sequential group
+falls by about 5.8 mW. The leaf nets behind closed gates save part of the
+clock group, and the gates and their subtrees add to it, so the clock group is
+taken as unchanged. The expected power is therefore about
+118.4 - 41.5 - 5.8 = 71 mW, and the project's goal is 80 mW, which leaves room
+for the enables' share and for the macro views' estimate.
+
+8.6 Hazards
+-----------
+
+Each hazard of the change is listed with the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Hazard
+     - Handling
+     - Shown by
+   * - A register that needs its reset sits behind a gate that is closed
+       while its domain is in reset.
+     - Synthesis builds the gate enable from the full load condition,
+       reset included. The lane gates are enabled by busy ORed with the
+       reset.
+     - The bench's core_reset and apb_reset runs, with resets in
+       mid-traffic, on the synthesized and the final netlist from random and
+       all-ones starts (sign-off gatesim); sign-off equivalence of the final
+       netlist with the RTL.
+   * - A register that lost its reset is read before it is written.
+     - Every such register names its qualifier in the census.
+     - Sign-off gatesim from three random starts and from all ones; the
+       four-state reset check on the RTL and on the final netlist.
+   * - A gate blocks the clock in scan shift.
+     - The scan flow ties every inferred gate's test enable to ``scan_en``;
+       the RTL gates already have it.
+     - The scan shift simulation flushes all 16 chains on the final netlist,
+       and fails on a broken chain.
+   * - A control output is unknown after reset.
+     - Control registers keep their resets.
+     - The four-state reset check on the RTL and the final netlist.
+   * - A gate enable misses setup at the gate's early clock at SS, or hold
+       at FF.
+     - Synthesis keeps the multiplexer where an enable is late. The layout
+       times the gates' enables.
+     - Sign-off slack, whose gating checks cover every gate in both modes at
+       both corners; the worst gate enable path is in the run record.
+   * - A macro clock is gated off while its read data is still in use.
+     - The macro holds its read data between accesses, clocked or not.
+     - The bench on the RTL and both netlists; sign-off equivalence, which
+       compares the macros at their pins.
+   * - The macros lose their 60 ps of useful skew behind their gates.
+     - The latency stays on the macro clock pins.
+     - The layout's clock check reports each macro's offset from the
+       registers' mean; hold at FF into every macro in sign-off slack.
+   * - The MQ coder's single-cycle state loop loses margin.
+     - The loop registers' enables stay simple or keep their multiplexers.
+     - The worst coder path at SS in the run record.

@@ -13,6 +13,16 @@ synth = "$flow/synth/slope_t1.v"
 def   = "$flow/results/asap7/slope_t1/base/6_final.def"
 gds   = "$flow/results/asap7/slope_t1/base/6_final.gds"
 
+# ---------------------------------------------------------------- goals
+# Area and power of this release (specification, section 8.5)
+[[goal]]
+figure = "placed_cells"
+max    = 62500
+
+[[goal]]
+figure = "power_mw"
+max    = 80.0
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -34,6 +34,15 @@ max    = 150
 figure = "cells_moved"
 max    = 300
 
+# Area and power of the base release hold on this revision too
+[[goal]]
+figure = "placed_cells"
+max    = 62500
+
+[[goal]]
+figure = "power_mw"
+max    = 80.0
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
