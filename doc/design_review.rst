@@ -9,9 +9,10 @@ SLOPE-T1 Design Review
 1. Scope
 ========
 
-The plan was reviewed twice before design work, and the plan of the
+The plan was reviewed twice before design work, the plan of the
 functional ECO (specification section 7) once before its patch was written,
-by reviewers who had only the requirements and the plan. Each finding below is a concrete failing case
+and the plan of release 1.1 (specification section 8) once before its RTL
+change, by reviewers who had only the requirements and the plan. Each finding below is a concrete failing case
 worked through the plan, with its fix in the specification and the test or
 run that covers it. Severity is Serious where the case breaks a requirement
 and Minor otherwise.
@@ -19,8 +20,8 @@ and Minor otherwise.
 2. Findings
 ===========
 
-The table lists every finding of the three rounds. Findings 16 to 26 are those
-of the ECO plan.
+The table lists every finding of the four rounds. Findings 16 to 26 are those
+of the ECO plan, and findings 27 to 32 those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +254,65 @@ of the ECO plan.
      - None needed: the crossing constraints name the clocks, not the
        bits, so the new path is bounded like the others.
      - Sign-off crossings and slack of the ECO revision.
+   * - 27
+     - The ECO re-applied to the 1.1 base puts its new loader flip-flops on
+       the wrong clock. ``slice_causal_q`` loads at the header beside
+       ``bypass_q``, whose bank is now behind a synthesis gate, so its D pin
+       has no hold multiplexer. Joined to the free-running clock, it follows
+       CTRL bit 2 every cycle, and a block whose header was taken before a
+       CTRL write is coded slice-causal. Unpaired inferred gates, whose test
+       enables the base ties to ``scan_en``, would count as added cells.
+     - Serious
+     - Specification 7.3 and 7.4: each new flip-flop joins the subtree of the
+       base gate that its own gate pairs with (``slice_causal_q`` that of
+       ``bypass_q``, ``load_info_q[16]`` that of ``load_info_q``); inferred
+       gates pair by clock and enable, and their test enables and tie cells
+       are scan structure of the base, like SI and SE. The ECO script
+       checks each new flip-flop's clock net.
+     - The bench run with CTRL written while a block streams, on the ECO
+       netlist; sign-off equivalence of the ECO netlist with the patched RTL;
+       the ECO script's clock-net check; sign-off's added-cell goal.
+   * - 28
+     - The expected placed cells do not follow from the census: one AO32
+       saved for each gated bit gives about 60,000 synthesis cells and
+       65,100 placed, above the goal of 62,500.
+     - Minor
+     - Specification 8.5 gives the synthesis result by cell type, where the
+       inverters that fed each register's output back into its multiplexer
+       and the shared enable logic go too (56,240 cells), and the trial
+       layout r5 (61,400 placed).
+     - Run r5 and sign-off's ``placed_cells`` goal.
+   * - 29
+     - The FIFO term of the macro saving uses 2.42 mW where the plan states
+       2.34 mW a clock pin, and 2.3 mW of the macro group is not assigned.
+     - Minor
+     - Specification 8.1 and 8.4: 2.42 mW on the free-running clock, 2.34 mW
+       behind the lane gates, and 2.3 mW of macro leakage.
+     - Sign-off power of run r5 by group.
+   * - 30
+     - Synthesis keeps a multiplexer for a late enable only by ideal-clock
+       timing, so it cannot see a gate's early clock; the memory gates' enable
+       budget is not derived.
+     - Minor
+     - Specification 8.6: the layout times and repairs gate enables once the
+       tree exists; the coder's loop enables come from registers only; the
+       memory gate's budget is stated.
+     - Sign-off gating checks; the run record's worst memory-gate,
+       coder-context-gate and ``out_ready`` gate enable paths.
+   * - 31
+     - The census puts ``ctrl_q`` and ``shadow_q`` on the free-running clock,
+       and nothing states that ``u_ctrl_gate`` and ``u_shadow_gate`` open in
+       reset; ``stage0_ctx`` loses its reset but reaches gate enables.
+     - Minor
+     - Census rows name the RTL gates with their enables, which include
+       ``prst`` and ``rst``; specification 8.2 states the rule for enables
+       qualified by a kept valid bit.
+     - The bench's apb_reset and core_reset runs on the RTL and both
+       netlists, from random and all-ones starts.
+   * - 32
+     - ``scan_out`` is unknown after reset in a four-state simulation of the
+       routed netlist, because chain ends need no reset.
+     - Minor
+     - None needed: the four-state check already leaves the scan outputs of a
+       routed netlist out, with that reason, and checks them on the RTL.
+     - The four-state reset check on the RTL and on the routed netlist.

@@ -556,8 +556,9 @@ The margin of 20 ps used before left every scan path from a register's QN to
 its neighbour's SI, which has about 20 ps of hold slack, with a buffer:
 10,947 of the 14,346 hold buffers of run r2 were on such paths, and 2,002 at
 macro inputs. With the offset and the margin of 10 ps about 2,500 hold
-buffers are expected, mostly on scan paths between registers of different
-leaves of the tree.
+buffers were expected, mostly on scan paths between registers of different
+leaves of the tree; run r4 needed 869. With the clock gates of release 1.1
+the registers sit behind many more leaves, and run r5 needed 1,593.
 
 The tree builds the offset by delaying the registers' leaves rather than by
 advancing the macros, so the registers' mean insertion is about 310 ps at SS
@@ -711,11 +712,14 @@ constant.
 The synthesis of the patched RTL has five new registers. The slice-causal
 fields of ``info_wait`` and ``info`` in each lane and bit 13 of each segment
 writer's record already exist in the base netlist, because the synthesis
-keeps every named register (with a constant input there), and
+keeps every named register that is read (with a constant input there), and
 ``u_regs.prdata_q[2]`` already reads bit 2 of other registers. Each new
-register joins a clock net of the existing tree that already clocks
-registers of the same clock gate or clock, and the scan chain of a
-neighbouring flip-flop of the same clock.
+register joins the subtree of the gate that clocks the register it is
+grouped with, and the scan chain of a neighbouring flip-flop of the same
+clock. In the base of release 1.1 the loader's header fields and
+``load_info_q`` are data registers behind synthesis gates, so
+``slice_causal_q`` has no reset, like ``bypass_q`` beside it, and both new
+loader registers join those gates.
 
 ====================================  ====  ====================================
 Register                              Bits  Clock net joined
@@ -723,8 +727,10 @@ Register                              Bits  Clock net joined
 ``u_regs.ctrl_q[2]``                  1     ``pclk`` behind ``u_ctrl_gate``
 ``u_regs.hold_q[2]``                  1     ``pclk``
 ``u_regs.shadow_q[2]``                1     ``clk`` behind ``u_shadow_gate``
-``u_loader.slice_causal_q``           1     ``clk``
-``u_loader.load_info_q[16]``          1     ``clk``
+``u_loader.slice_causal_q``           1     ``clk`` behind the gate of
+                                            ``u_loader.bypass_q``
+``u_loader.load_info_q[16]``          1     ``clk`` behind the gate of
+                                            ``u_loader.load_info_q``
 ====================================  ====  ====================================
 
 Only 74 register inputs change in function: the 64 bits of
@@ -733,9 +739,8 @@ Only 74 register inputs change in function: the 64 bits of
 for each bit of ``next_slice_sig_q`` in either RTL form (clear term or data
 term), 64 in all. Reusing every base net, the change needs about 94 gates and
 the five flip-flops, against a limit of 120 cells before repair that leaves
-30 for buffers. The registers without a clock gate (loader, ``hold_q``) join
-a leaf net of the ungated clock, which the requirement's clock-gate leaf is
-read to include.
+30 for buffers. ``hold_q`` has no clock gate and joins a leaf net of the
+ungated ``pclk``, which the requirement's clock-gate leaf is read to include.
 
 7.4 Layout change
 -----------------
@@ -748,7 +753,10 @@ The ECO is a script on the base revision's routed database.
    cell whose inputs pair, from the leaves up, and, from each register, macro
    input and output port down, with the base gate in the same position.
    Register inputs, macro inputs and output ports whose drivers differ are
-   the changed endpoints.
+   the changed endpoints. A clock gate pairs by its clock and enable alone:
+   its test enable, which the base ties to ``scan_en`` after the floorplan,
+   is scan structure of the base, like the SI and SE pins of the scan
+   flip-flops.
 3. Gates of changed cones that find no base twin are added, paired gates are
    reconnected where an input changed, and base gates left without a load
    are removed. Fill, tap and decap cells are never removed as dead logic.
@@ -756,8 +764,11 @@ The ECO is a script on the base revision's routed database.
    puts the mask logic beside each lane's flag array. Fill is removed only
    under them, they are legalized with every other cell held, and the gaps
    left are filled again.
-5. Each new flip-flop joins the leaf net of its clock whose sinks lie
-   nearest, and the scan chain of a nearby flip-flop of the same clock that
+5. Each new flip-flop joins the leaf net, nearest to it, of the subtree
+   behind the base gate that its own gate in the new netlist pairs with, or
+   of the ungated clock if it has no gate. The script fails if a new
+   flip-flop's clock net is not that of a base register behind the same gate.
+   It also joins the scan chain of a nearby flip-flop of the same clock that
    is no synchronizer stage, choosing the shortest such chain. The chain
    lengths are reported before and after.
 6. Hold and setup on the touched paths are repaired with every base cell
@@ -830,9 +841,10 @@ The power groups of the release layout are given in the table below.
 ====================  ========  ==============================================
 Group                 mW        Content
 ====================  ========  ==============================================
-macros                92.9      39.0 of fixed macro power (section 5.5) and
-                                about 54 of clock-pin energy, which the macro
-                                views charge on every edge, enabled or not
+macros                92.9      39.0 of fixed macro power (section 5.5),
+                                51.6 of clock-pin energy, which the macro
+                                views charge on every edge, enabled or not,
+                                and 2.3 of leakage
 sequential            14.8      register clock pins and internal power
 clock                 7.6       tree buffers and clock nets
 combinational         3.1
@@ -843,9 +855,12 @@ whole block           118.4
 -----------------
 
 A register keeps its synchronous reset if it holds control state, a valid,
-pending, busy or full bit, a counter or pointer, configuration, or drives a
-port, a memory enable or a clock gate enable, or if any of its readers uses it
-without a qualifier that a reset clears. Every other register is a data
+pending, busy or full bit, a counter or pointer, or configuration, if it
+drives a port, or if any of its readers uses it without a qualifier that a
+reset clears. A memory enable or a clock gate enable counts as a reader, so a
+register in such an enable keeps its reset unless a kept valid bit qualifies
+the enable (``stage0_ctx`` of the MQ coder reaches the context gates only
+together with ``stage0_decision``). Every other register is a data
 register. It loses its reset and loads under its own enable, which synthesis
 turns into a clock gate (ICGx2, four bits or more on one enable). A data
 register that loaded every cycle but is read only under its stage's valid bit
@@ -857,10 +872,13 @@ A functional clear, such as the context table at the start of a pass or the
 distortion sums at the close of a pass, stays in the function as a load of
 zero and is not a reset.
 
-Synthesis includes the reset in the gate enable of every register that keeps
-one, so the gate of such a register is open while its domain is in reset.
-Each lane gate is enabled by the lane's busy state ORed with the reset, as
-before.
+Synthesis may also gate a register that keeps its reset. Its gate enable is
+then the whole load condition, reset included, so the gate is open while its
+domain is in reset. In release 1.0 synthesis took no enable at all, because
+every register's load condition included the reset and no bank shared one
+(section 3.6). The RTL gates open in reset too: each lane gate on the lane's
+busy state or claim ORed with ``rst``, ``u_regs.u_ctrl_gate`` on a CTRL write
+or ``prst``, and ``u_regs.u_shadow_gate`` on the shadow load or ``rst``.
 
 8.3 Register census
 -------------------
@@ -869,9 +887,10 @@ The census lists every register group of each unit with its bits for one
 instance, whether it keeps its reset and why, or else the register that
 qualifies every read of it or the write that always comes first, its enable
 and the gate that clocks it. A gate of ``lane`` means the lane gate alone,
-``synthesis`` a gate that synthesis infers from the enable, and ``none`` the
-free-running clock. The RTL holds 13,512 register bits by this count, of which
-synthesis keeps 13,508 as registers.
+``synthesis`` a gate that synthesis infers from the enable, ``RTL gate`` a
+gate instantiated in the RTL, and ``none`` the free-running clock. The RTL
+holds 13,512 register bits by this count, of which synthesis keeps 13,508 as
+registers: bit 0 of ``above_sign`` in each lane's modeler is never read.
 
 .. include:: census.rst
 
@@ -900,8 +919,9 @@ segment buffer      4      bytes assemble in registers        7%      93%
 output FIFO         2      the stream port takes every word   0%      100%
 ==================  =====  =================================  ======  =======
 
-With 2.34 mW of clock-pin power for each 256x128 and 256x64 macro and for
-each port of the flag array, the gates save about
+A clock pin draws 2.42 mW on the free-running clock. The lane macros draw
+2.34 mW for each clock pin, because the lane gates already stop their clock
+for 3.5% of the workload. The gates save about
 8 x 2.03 + 4 x 1.76 + 4 x 1.17 + 4 x 2.18 + 2 x 2.42 = 41.5 mW of the macro
 group. The figures rest on the macros' typical-only views and are estimates.
 
@@ -914,10 +934,14 @@ each macro receives.
 -------------------
 
 The saving in cells follows from the census. A register that loses its reset
-and has an enable of four bits or more drops its AO32, and one that keeps
-its reset and loads every cycle keeps its AND gate. Synthesis of the changed
-RTL gives the figures below against release 1.0. The scan flow removes the
-tie cell of every inferred gate after the floorplan.
+and has an enable of four bits or more drops its AO32 and the inverter that
+fed its own output back into it, and the enable logic that the multiplexers
+shared goes with them. Synthesis of the changed RTL gives the figures below
+against release 1.0, by cell type. Of the 11,132 bits that lose their reset,
+404 stay without a gate of their own (``context_mps``, ``next_slice_sig_q``
+and the distortion column stage, section 8.3). Synthesis gates 10,680 bits
+in all, the other 10,728 and some banks that keep their reset, less the
+banks whose enable is late.
 
 =============================  ===========  ===========
 Figure                         Release 1.0  Release 1.1
@@ -926,16 +950,21 @@ register bits behind a         0            10,680
 synthesis gate
 synthesis clock gates          0            1,032
 memory clock gates             0            22
-synthesis cells                68,628       56,240
-of which gate tie cells        0            1,032
+AO32                           14,524       7,330
+inverters                      16,390       12,224
+other logic                    24,294       22,100
+registers                      13,508       13,508
+synthesis cells, macros        68,740       56,240
+included
 =============================  ===========  ===========
 
 The layout adds more clock tree, because each gate drives a subtree of its
 own, and more hold buffers, because registers behind different gates see
-more skew (about 1,300 and 1,700 cells, against 698 and 869 in run r4). The
-other additions stay near those of run r4 (section 3.6). The placed design is
-therefore expected at about 55,200 + 5,900 = 61,100 cells. The project's goal
-is 62,500 placed cells.
+more skew. A trial layout of the changed RTL (run r5) placed 61,400 cells:
+1,738 of clock tree, 1,593 hold buffers, 1,199 setup buffers and 601 of the
+``scan_en`` trees, against 698, 869, 2,408 and 519 in run r4. The project's
+goal is 62,500 placed cells, and its own cell check holds the layout to
+61,400 with 5% margin.
 
 Power falls in three groups. The memory gates save about 41.5 mW of the macro
 group (section 8.4). The 10,680 gated register bits draw about 79% of the
@@ -982,10 +1011,18 @@ Each hazard of the change is listed with the test or run that shows it.
      - The four-state reset check on the RTL and the final netlist.
    * - A gate enable misses setup at the gate's early clock at SS, or hold
        at FF.
-     - Synthesis keeps the multiplexer where an enable is late. The layout
-       times the gates' enables.
+     - Synthesis times the enables with ideal clocks and keeps a
+       multiplexer only where an enable is late even so. The gate's early
+       clock exists only once the tree is built: from then on the layout
+       times every gate enable with propagated clocks, and its repair works
+       on them like on any other path. Every enable of the MQ coder's loop
+       registers comes from registers of the previous cycle
+       (``stage0_decision``, ``stage0_ctx``, the queue's ``start_q``, the
+       segment writer's ``ready_q``), never from the loop's own result.
      - Sign-off slack, whose gating checks cover every gate in both modes at
-       both corners; the worst gate enable path is in the run record.
+       both corners. The run record gives the worst enable path of a memory
+       gate, of a coder context gate and of a gate whose enable holds
+       ``out_ready``.
    * - A macro clock is gated off while its read data is still in use.
      - The macro holds its read data between accesses, clocked or not.
      - The bench on the RTL and both netlists; sign-off equivalence, which
@@ -995,5 +1032,13 @@ Each hazard of the change is listed with the test or run that shows it.
      - The layout's clock check reports each macro's offset from the
        registers' mean; hold at FF into every macro in sign-off slack.
    * - The MQ coder's single-cycle state loop loses margin.
-     - The loop registers' enables stay simple or keep their multiplexers.
+     - The loop registers' enables are built from registers alone, as above.
      - The worst coder path at SS in the run record.
+   * - A memory gate's enable, which is the macro's own enable, is checked at
+       the gate's clock, earlier than the macro pin.
+     - The gate sits beside its macro. The macro's enable path had 137 ps of
+       setup slack at SS in run r2 before the 60 ps offset, so about 77 ps
+       remain before the gate's setup and the difference between its clock
+       and the macro's are taken off.
+     - Sign-off gating checks; the worst memory gate enable in the run
+       record.
