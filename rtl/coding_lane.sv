@@ -164,21 +164,23 @@ module coding_lane (
   assign buffer_read  = {coef_read & code_buf, coef_read & ~code_buf};
 
   sram_256x128 u_coef_buf0 (
-    .clk   (gclk),
-    .ce    (buffer_write[0] | buffer_read[0]),
-    .we    (buffer_write[0]),
-    .addr  (buffer_write[0] ? load_addr : coef_addr),
-    .wdata (load_data),
-    .rdata (buffer0_rdata)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .ce      (buffer_write[0] | buffer_read[0]),
+    .we      (buffer_write[0]),
+    .addr    (buffer_write[0] ? load_addr : coef_addr),
+    .wdata   (load_data),
+    .rdata   (buffer0_rdata)
   );
 
   sram_256x128 u_coef_buf1 (
-    .clk   (gclk),
-    .ce    (buffer_write[1] | buffer_read[1]),
-    .we    (buffer_write[1]),
-    .addr  (buffer_write[1] ? load_addr : coef_addr),
-    .wdata (load_data),
-    .rdata (buffer1_rdata)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .ce      (buffer_write[1] | buffer_read[1]),
+    .we      (buffer_write[1]),
+    .addr    (buffer_write[1] ? load_addr : coef_addr),
+    .wdata   (load_data),
+    .rdata   (buffer1_rdata)
   );
 
   assign coef_rdata = code_buf ? buffer1_rdata : buffer0_rdata;
@@ -197,15 +199,16 @@ module coding_lane (
   logic [15:0] next_slice_sig_q;
 
   rf_128x64 u_flags (
-    .rclk  (gclk),
-    .ren   (flag_read),
-    .raddr (flag_raddr),
-    .rdata (flag_rdata),
-    .wclk  (gclk),
-    .wen   (flag_write),
-    .waddr (flag_waddr),
-    .wdata (flag_wdata),
-    .wmask (flag_wmask)
+    .scan_en (scan_en),
+    .rclk    (gclk),
+    .ren     (flag_read),
+    .raddr   (flag_raddr),
+    .rdata   (flag_rdata),
+    .wclk    (gclk),
+    .wen     (flag_write),
+    .waddr   (flag_waddr),
+    .wdata   (flag_wdata),
+    .wmask   (flag_wmask)
   );
 
   // Next-slice significance, one register after the array
@@ -529,6 +532,7 @@ module coding_lane (
 
   segment_writer u_segment_writer (
     .clk                (gclk),
+    .scan_en            (scan_en),
     .rst                (rst),
     .sp_count           (coder_out_count[0]),
     .sp_byte0           (coder_out_byte0[0]),

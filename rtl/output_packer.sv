@@ -6,6 +6,7 @@ module output_packer #(
   parameter int NUM_LANES = 4
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        rst_port,
   input  logic                        rst,
 
@@ -144,21 +145,23 @@ module output_packer #(
   assign sram_addr = sram_write ? write_ptr_q : read_ptr_q;
 
   sram_256x64 u_fifo_lo (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (intake_word_q[63:0]),
-    .rdata (sram_rdata_lo)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce),
+    .we      (sram_we),
+    .addr    (sram_addr),
+    .wdata   (intake_word_q[63:0]),
+    .rdata   (sram_rdata_lo)
   );
 
   sram_256x64 u_fifo_hi (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (intake_word_q[127:64]),
-    .rdata (sram_rdata_hi)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce),
+    .we      (sram_we),
+    .addr    (sram_addr),
+    .wdata   (intake_word_q[127:64]),
+    .rdata   (sram_rdata_hi)
   );
 
   always_ff @(posedge clk) begin

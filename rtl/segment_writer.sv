@@ -5,6 +5,7 @@
 module segment_writer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic [1:0]  sp_count,
   input  logic [7:0]  sp_byte0,
@@ -483,12 +484,13 @@ module segment_writer (
   assign buffer_address = write_wins ? write_address[write_region] : read_address[read_region];
 
   sram_256x64 u_segment (
-    .clk   (clk),
-    .ce    (buffer_enable),
-    .we    (write_wins),
-    .addr  (buffer_address),
-    .wdata (write_word[write_region]),
-    .rdata (buffer_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (buffer_enable),
+    .we      (write_wins),
+    .addr    (buffer_address),
+    .wdata   (write_word[write_region]),
+    .rdata   (buffer_rdata)
   );
 
   // ==========================================================================

@@ -200,6 +200,7 @@ module slope_t1 #(
     .NUM_LANES (NUM_LANES)
   ) u_packer (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_port        (rst_port),
     .rst             (rst),
     .lane_valid      (out_valid),

@@ -4,6 +4,7 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -11,8 +12,20 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro is clocked only on an access, because its clock pin draws
+  // power on every edge whether the macro is enabled or not. Its read data
+  // holds between accesses.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
