@@ -51,6 +51,8 @@ module coef_loader #(
   logic        consume;
   logic        advance;
   logic        spare_valid_next;
+  logic        head_load;
+  logic        spare_load;
 
   // The head is the oldest beat. A beat taken while the head stalls waits in
   // the spare, and coef_ready falls once the spare is full.
@@ -58,25 +60,35 @@ module coef_loader #(
   assign advance          = ~head_valid_q | consume;
   assign spare_valid_next = advance ? (spare_valid_q & incoming) : (spare_valid_q | incoming);
 
+  // Beat words load only when a beat arrives in their slot
+  assign head_load  = advance & (spare_valid_q | incoming);
+  assign spare_load = (advance == spare_valid_q) & incoming;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid_q  <= 1'b0;
-      head_sob_q    <= 1'b0;
-      head_data_q   <= 64'd0;
       spare_valid_q <= 1'b0;
-      spare_sob_q   <= 1'b0;
-      spare_data_q  <= 64'd0;
     end else begin
       if (advance) begin
         head_valid_q <= spare_valid_q | incoming;
-        head_sob_q   <= spare_valid_q ? spare_sob_q : coef_sob;
-        head_data_q  <= spare_valid_q ? spare_data_q : coef_data;
-      end
-      if (advance == spare_valid_q) begin
-        spare_sob_q  <= coef_sob;
-        spare_data_q <= coef_data;
       end
       spare_valid_q <= spare_valid_next;
+    end
+  end
+
+  // Head beat
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_sob_q  <= spare_valid_q ? spare_sob_q : coef_sob;
+      head_data_q <= spare_valid_q ? spare_data_q : coef_data;
+    end
+  end
+
+  // Spare beat
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_sob_q  <= coef_sob;
+      spare_data_q <= coef_data;
     end
   end
 
@@ -167,6 +179,7 @@ module coef_loader #(
   logic                 take_header;
   logic                 new_lane;
   logic                 last_beat;
+  logic                 pair_start;
   logic [14:0]          magnitude_or;
   logic [3:0]           top_plane;
 
@@ -177,6 +190,7 @@ module coef_loader #(
   assign take_header  = header_beat & cfg_enable & (in_block_q | new_lane);
   assign consume      = take_header | coef_beat | stray_beat;
   assign last_beat    = coef_beat & (&beat_q);
+  assign pair_start   = coef_beat & ~beat_q[0];
 
   assign magnitude_or = magnitude_or_q
                       | head_data_q[14:0]
@@ -196,39 +210,51 @@ module coef_loader #(
   // A header inside a block restarts that block in the lane already claimed
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_q         <= '0;
-      next_lane_q    <= '0;
-      in_block_q     <= 1'b0;
-      beat_q         <= 9'd0;
-      lane_q         <= '0;
-      tag_q          <= 8'd0;
-      band_q         <= 2'd0;
-      bypass_q       <= 1'b0;
-      pair_low_q     <= 64'd0;
-      magnitude_or_q <= 15'd0;
+      free_q      <= '0;
+      next_lane_q <= '0;
+      in_block_q  <= 1'b0;
+      beat_q      <= 9'd0;
+      lane_q      <= '0;
     end else begin
       free_q <= load_free;
       if (take_header) begin
-        in_block_q     <= 1'b1;
-        beat_q         <= 9'd0;
-        tag_q          <= head_data_q[7:0];
-        band_q         <= head_data_q[9:8];
-        bypass_q       <= cfg_bypass;
-        magnitude_or_q <= 15'd0;
+        in_block_q <= 1'b1;
+        beat_q     <= 9'd0;
         if (new_lane) begin
           lane_q      <= chosen;
           next_lane_q <= chosen_next;
         end
       end else if (coef_beat) begin
-        beat_q         <= beat_q + 9'd1;
-        magnitude_or_q <= magnitude_or;
-        if (!beat_q[0]) begin
-          pair_low_q <= head_data_q;
-        end
+        beat_q <= beat_q + 9'd1;
         if (last_beat) begin
           in_block_q <= 1'b0;
         end
       end
+    end
+  end
+
+  // Header fields
+  always_ff @(posedge clk) begin
+    if (take_header) begin
+      tag_q    <= head_data_q[7:0];
+      band_q   <= head_data_q[9:8];
+      bypass_q <= cfg_bypass;
+    end
+  end
+
+  // Magnitude summary, cleared by each header
+  always_ff @(posedge clk) begin
+    if (take_header) begin
+      magnitude_or_q <= 15'd0;
+    end else if (coef_beat) begin
+      magnitude_or_q <= magnitude_or;
+    end
+  end
+
+  // Even beat of a buffer word
+  always_ff @(posedge clk) begin
+    if (pair_start) begin
+      pair_low_q <= head_data_q;
     end
   end
 
@@ -253,10 +279,7 @@ module coef_loader #(
     if (rst) begin
       load_claim_q       <= '0;
       load_we_q          <= '0;
-      load_addr_q        <= 8'd0;
-      load_data_q        <= 128'd0;
       load_done_q        <= '0;
-      load_info_q        <= 16'd0;
       count_block_in_q   <= 1'b0;
       count_sync_error_q <= 1'b0;
     end else begin
@@ -265,13 +288,21 @@ module coef_loader #(
       load_done_q        <= last_beat ? lane_q : '0;
       count_block_in_q   <= take_header;
       count_sync_error_q <= stray_beat | (take_header & in_block_q);
-      if (pair_write) begin
-        load_addr_q <= beat_q[8:1];
-        load_data_q <= {head_data_q, pair_low_q};
-      end
-      if (last_beat) begin
-        load_info_q <= {bypass_q, band_q, tag_q, ~(|magnitude_or), top_plane};
-      end
+    end
+  end
+
+  // Buffer word, written by the lane under load_we
+  always_ff @(posedge clk) begin
+    if (pair_write) begin
+      load_addr_q <= beat_q[8:1];
+      load_data_q <= {head_data_q, pair_low_q};
+    end
+  end
+
+  // Block header for the lane, taken under load_done
+  always_ff @(posedge clk) begin
+    if (last_beat) begin
+      load_info_q <= {bypass_q, band_q, tag_q, ~(|magnitude_or), top_plane};
     end
   end
 

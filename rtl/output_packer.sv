@@ -59,6 +59,7 @@ module output_packer #(
   logic [127:0]         intake_word_q;
   logic                 intake_taken;
   logic                 intake_open;
+  logic                 intake_load;
   logic [LANE_BITS-1:0] next_lane_q;
   logic [NUM_LANES-1:0] grant;
   logic [2:0]           grant_index;
@@ -98,17 +99,23 @@ module output_packer #(
     end
   end
 
+  assign intake_load = intake_open & grant_any;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       intake_valid_q <= 1'b0;
-      intake_word_q  <= 128'd0;
       next_lane_q    <= '0;
     end else if (intake_open) begin
       intake_valid_q <= grant_any;
       if (grant_any) begin
-        intake_word_q <= grant_word;
-        next_lane_q   <= grant_next;
+        next_lane_q <= grant_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake_load) begin
+      intake_word_q <= grant_word;
     end
   end
 
@@ -193,6 +200,10 @@ module output_packer #(
   logic [QUEUE_DEPTH-1:0][127:0] queue_q;
   logic [QUEUE_DEPTH-1:0][127:0] queue_hold;
   logic [QUEUE_DEPTH-1:0][127:0] queue_shift;
+  logic [QUEUE_DEPTH-1:0][127:0] queue_next;
+  logic [QUEUE_DEPTH-1:0]        load_hold;
+  logic [QUEUE_DEPTH-1:0]        load_shift;
+  logic [QUEUE_DEPTH-1:0]        queue_load;
   logic                          strm_valid_q;
   logic                          block_sent_q;
   logic                          pop;
@@ -210,24 +221,46 @@ module output_packer #(
   assign count_hold  = queue_count_q + {1'b0, push};
   assign count_shift = count_hold - 2'd1;
 
+  // An entry loads only when it will hold a word. The entry enables are
+  // selected by strm_ready in the same way as the next states, so the port
+  // input reaches each clock gate through one multiplexer as well.
   always_comb begin
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
       queue_hold[k]  = (push && queue_count_q == 2'(k)) ? push_word : queue_q[k];
       queue_shift[k] = (push && queue_count_q == 2'(k + 1)) ? push_word
                      : (k < QUEUE_DEPTH - 1) ? queue_q[k+1] : queue_q[k];
+      load_hold[k]   = push && queue_count_q == 2'(k);
+      load_shift[k]  = {1'b0, count_shift} > 3'(k);
+      queue_next[k]  = pop ? queue_shift[k] : queue_hold[k];
+      queue_load[k]  = pop ? load_shift[k] : load_hold[k];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_q       <= '0;
       queue_count_q <= 2'd0;
     end else if (pop) begin
-      queue_q       <= queue_shift;
       queue_count_q <= count_shift;
     end else begin
-      queue_q       <= queue_hold;
       queue_count_q <= count_hold;
+    end
+  end
+
+  // Port entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_q[0] <= '0;
+    end else if (queue_load[0]) begin
+      queue_q[0] <= queue_next[0];
+    end
+  end
+
+  // Entries behind the port, read only below queue_count_q
+  for (genvar k = 1; k < QUEUE_DEPTH; k++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (queue_load[k]) begin
+        queue_q[k] <= queue_next[k];
+      end
     end
   end
 
