@@ -299,31 +299,29 @@ module context_modeler #(
     end
   end
 
+  // Staging rows
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
-      if (rst) begin
-        stage_ps_sp[r] <= 16'd0;
-        stage_ps_cu[r] <= 16'd0;
-        stage_ns[r]    <= 16'd0;
-      end else begin
-        if (ps_land_q & (ps_land_row_q == 2'(r))) begin
-          stage_ps_sp[r] <= decoded_sp;
-          stage_ps_cu[r] <= decoded_cu;
-        end
-        if (ns_land_q & (ns_land_row_q == 2'(r))) begin
-          stage_ns[r] <= next_sig;
-        end
+      if (ps_land_q & (ps_land_row_q == 2'(r))) begin
+        stage_ps_sp[r] <= decoded_sp;
+        stage_ps_cu[r] <= decoded_cu;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
-      if (rst) begin
-        row_ps_sp[r] <= 16'd0;
-        row_ps_cu[r] <= 16'd0;
-        row_ns[r]    <= 16'd0;
-      end else if (advance & front_on & (front_pos[3:0] == 4'd15)) begin
+      if (ns_land_q & (ns_land_row_q == 2'(r))) begin
+        stage_ns[r] <= next_sig;
+      end
+    end
+  end
+
+  // Working rows. The first stripe of a block is fetched before the first
+  // copy, and the taps below mask the rows there (z = 0, top bit-plane).
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      if (advance & front_on & (front_pos[3:0] == 4'd15)) begin
         row_ps_sp[r] <= stage_ps_sp[r];
         row_ps_cu[r] <= stage_ps_cu[r];
         row_ns[r]    <= stage_ns[r];
@@ -414,23 +412,39 @@ module context_modeler #(
   logic [2:0] late_edge;
   logic [3:0] cu_view;
 
+  // Column edges {first stripe, last column, first column} for S and R
+  function automatic logic [2:0] edges(input logic [5:0] pos);
+    return {pos[5:4] == 2'd0, pos[3:0] == 4'd15, pos[3:0] == 4'd0};
+  endfunction
+
+  // Stage control
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_valid   <= 1'b0;
-      next_pos     <= 9'd0;
-      next_top     <= 1'b0;
-      next_raw     <= 1'b0;
-      next_bit     <= 4'd0;
-      next_s0      <= 4'd0;
-      next_refined <= 4'd0;
-      next_sign    <= 4'd0;
-      next_window  <= '{default: 6'd0};
-      next_ps_sp   <= 4'd0;
-      next_ps_cu   <= 4'd0;
-      next_ns      <= 4'd0;
+      next_valid <= 1'b0;
+      next_pos   <= 9'd0;
+      cur_valid  <= 1'b0;
+      cur_pos    <= 9'd0;
+      mid_valid  <= 1'b0;
+      mid_pos    <= 9'd0;
+      late_valid <= 1'b0;
+      late_pos   <= 9'd0;
     end else if (advance) begin
-      next_valid   <= front_on;
-      next_pos     <= front_pos;
+      next_valid <= front_on;
+      next_pos   <= front_pos;
+      cur_valid  <= next_valid;
+      cur_pos    <= next_pos;
+      mid_valid  <= cur_valid;
+      mid_pos    <= cur_pos;
+      late_valid <= mid_valid;
+      late_pos   <= mid_pos;
+    end
+  end
+
+  // Column data loads only with a valid column, so an empty stage keeps the
+  // last one. A stage that reads a neighbor in the next or previous stage
+  // masks it with the column edges wherever that stage can be empty.
+  always_ff @(posedge clk) begin
+    if (advance & front_on) begin
       next_top     <= front_top;
       next_raw     <= front_raw;
       next_bit     <= fetch_bit;
@@ -445,22 +459,7 @@ module context_modeler #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cur_valid   <= 1'b0;
-      cur_pos     <= 9'd0;
-      cur_top     <= 1'b0;
-      cur_raw     <= 1'b0;
-      cur_bit     <= 4'd0;
-      cur_s0      <= 4'd0;
-      cur_refined <= 4'd0;
-      cur_sign    <= 4'd0;
-      cur_window  <= '{default: 6'd0};
-      cur_ps_sp   <= 4'd0;
-      cur_ps_cu   <= 4'd0;
-      cur_ns      <= 4'd0;
-    end else if (advance) begin
-      cur_valid   <= next_valid;
-      cur_pos     <= next_pos;
+    if (advance & next_valid) begin
       cur_top     <= next_top;
       cur_raw     <= next_raw;
       cur_bit     <= next_bit;
@@ -471,32 +470,19 @@ module context_modeler #(
       cur_ps_sp   <= next_ps_sp;
       cur_ps_cu   <= next_ps_cu;
       cur_ns      <= next_ns;
+      cur_edge    <= edges(next_pos[5:0]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      mid_valid   <= 1'b0;
-      mid_pos     <= 9'd0;
-      mid_top     <= 1'b0;
-      mid_bit     <= 4'd0;
-      mid_s0      <= 4'd0;
-      mid_refined <= 4'd0;
-      mid_sign    <= 4'd0;
-      mid_member  <= 4'd0;
-      mid_window  <= '{default: 6'd0};
-      mid_ps_sp   <= 4'd0;
-      mid_ps_cu   <= 4'd0;
-      mid_ns      <= 4'd0;
-    end else if (advance) begin
-      mid_valid   <= cur_valid;
-      mid_pos     <= cur_pos;
+    if (advance & cur_valid) begin
       mid_top     <= cur_top;
       mid_bit     <= cur_bit;
       mid_s0      <= cur_s0;
       mid_refined <= cur_refined;
       mid_sign    <= cur_sign;
       mid_member  <= sp_member;
+      mid_view    <= sp_view;
       mid_window  <= cur_window;
       mid_ps_sp   <= cur_ps_sp;
       mid_ps_cu   <= cur_ps_cu;
@@ -505,61 +491,26 @@ module context_modeler #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      late_valid   <= 1'b0;
-      late_pos     <= 9'd0;
-      late_top     <= 1'b0;
-      late_bit     <= 4'd0;
-      late_s0      <= 4'd0;
-      late_refined <= 4'd0;
-      late_sign    <= 4'd0;
-      late_member  <= 4'd0;
-      late_ps_sp   <= 4'd0;
-      late_ps_cu   <= 4'd0;
-      late_ns      <= 4'd0;
-    end else if (advance) begin
-      late_valid   <= mid_valid;
-      late_pos     <= mid_pos;
+    if (advance & mid_valid) begin
       late_top     <= mid_top;
       late_bit     <= mid_bit;
       late_s0      <= mid_s0;
       late_refined <= mid_refined;
       late_sign    <= mid_sign;
       late_member  <= mid_member;
+      late_view    <= mid_view;
       late_ps_sp   <= mid_ps_sp;
       late_ps_cu   <= mid_ps_cu;
       late_ns      <= mid_ns;
+      late_edge    <= edges(mid_pos[5:0]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      final_sp   <= 4'd0;
-      final_cu   <= 4'd0;
-      final_sign <= 4'd0;
-    end else if (advance) begin
+    if (advance & late_valid) begin
       final_sp   <= late_view;
       final_cu   <= cu_view;
       final_sign <= late_sign;
-    end
-  end
-
-  // Column edges {first stripe, last column, first column} for S and R
-  function automatic logic [2:0] edges(input logic [5:0] pos);
-    return {pos[5:4] == 2'd0, pos[3:0] == 4'd15, pos[3:0] == 4'd0};
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cur_edge  <= 3'd0;
-      late_edge <= 3'd0;
-      mid_view  <= 4'd0;
-      late_view <= 4'd0;
-    end else if (advance) begin
-      cur_edge  <= edges(next_pos[5:0]);
-      late_edge <= edges(mid_pos[5:0]);
-      mid_view  <= sp_view;
-      late_view <= mid_view;
     end
   end
 
@@ -567,20 +518,18 @@ module context_modeler #(
   // Row above the stripe
   // ==========================================================================
 
-  // Sixteen entries that turn by one on every advance. With stage S at
-  // column k, entry i holds column k - 3 + i (mod 16) of the last row of the
-  // stripe above. Each advance retires column k - 3 and puts the final state
-  // of the same column of this stripe in its place.
+  // Sixteen entries that turn by one whenever a valid column leaves stage R.
+  // With stage S at column k, entry i holds column k - 3 + i (mod 16) of the
+  // last row of the stripe above. Each turn retires column k - 3 and puts the
+  // final state of the same column of this stripe in its place. Entries from
+  // before a block are read only in its first stripe, where the first-stripe
+  // edge masks them.
   logic [15:0] above_sp;
   logic [15:0] above_cu;
   logic [15:0] above_sign;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      above_sp   <= 16'd0;
-      above_cu   <= 16'd0;
-      above_sign <= 16'd0;
-    end else if (advance) begin
+    if (advance & late_valid) begin
       above_sp   <= {final_sp[3], above_sp[15:1]};
       above_cu   <= {final_cu[3], above_cu[15:1]};
       above_sign <= {final_sign[3], above_sign[15:1]};
@@ -787,16 +736,11 @@ module context_modeler #(
     end
   end
 
+  // The first group after a reset writes stale cells to the flag rows of
+  // group 0 in slice 0, stripe 0 (turn_group is reset). Group 1 writes the
+  // same bits again before any read of them, so the cells need no reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int a = 0; a < 4; a++) begin
-        for (int c = 0; c < 4; c++) begin
-          turn_cell[a][c] <= 4'd0;
-        end
-      end
-      turn_flip  <= 1'b0;
-      turn_group <= 7'd0;
-    end else if (advance & late_valid) begin
+    if (advance & late_valid) begin
       for (int j = 0; j < 4; j++) begin
         if (turn_flip) begin
           turn_cell[turn_step][j] <= turn_in[j];
@@ -804,6 +748,14 @@ module context_modeler #(
           turn_cell[j][turn_step] <= turn_in[j];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_flip  <= 1'b0;
+      turn_group <= 7'd0;
+    end else if (advance & late_valid) begin
       if (turn_step == 2'd3) begin
         turn_flip  <= ~turn_flip;
         turn_group <= {late_pos[8:4], late_pos[3:2]};
