@@ -70,11 +70,12 @@ module decision_queue #(
 
   // Every offered column is written into the free slot, and push, which
   // settles late in the modeler, only decides whether the slot is kept.
+  // The entries have no reset because a slot is counted only by a push,
+  // which comes with its write, and the head is read only while count is
+  // above 0.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (rst) begin
-        store[i] <= '0;
-      end else if (write & write_sel[i]) begin
+      if (write & write_sel[i]) begin
         store[i] <= entry;
       end
     end

@@ -142,23 +142,31 @@ module mq_coder (
   assign take_raw      = in_ready & raw_valid;
   assign take_flush    = in_ready & flush;
 
+  // Input valid bits
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage0_decision  <= 1'b0;
-      stage0_ctx       <= 5'd0;
-      stage0_bit       <= 1'b0;
-      stage0_raw       <= 1'b0;
-      stage0_raw_count <= 4'd0;
-      stage0_raw_bits  <= 8'd0;
-      stage0_flush     <= 1'b0;
+      stage0_decision <= 1'b0;
+      stage0_raw      <= 1'b0;
+      stage0_flush    <= 1'b0;
     end else if (advance) begin
-      stage0_decision  <= take_decision;
-      stage0_ctx       <= dec_ctx;
-      stage0_bit       <= dec_bit;
-      stage0_raw       <= take_raw;
+      stage0_decision <= take_decision;
+      stage0_raw      <= take_raw;
+      stage0_flush    <= take_flush;
+    end
+  end
+
+  // Input data, loaded only with its valid bit
+  always_ff @(posedge clk) begin
+    if (take_decision) begin
+      stage0_ctx <= dec_ctx;
+      stage0_bit <= dec_bit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_raw) begin
       stage0_raw_count <= raw_count;
       stage0_raw_bits  <= raw_bits;
-      stage0_flush     <= take_flush;
     end
   end
 
@@ -204,6 +212,9 @@ module mq_coder (
   // A is normalized after every decision, so only its low 15 bits are held
   logic [14:0] interval_q;
   logic [15:0] interval;
+
+  logic        decision_step;
+  logic [STORED_CONTEXTS-1:0] context_write;
 
   logic [5:0]  state_read;
   logic        mps_read;
@@ -282,42 +293,61 @@ module mq_coder (
 
   assign mps_next = mps_read ^ (lps & entry_read.switch_mps);
 
-  // Context and interval registers
+  // Context and interval write enables
+  assign decision_step = advance & stage0_decision;
+
+  always_comb begin
+    for (int i = 0; i < STORED_CONTEXTS; i++) begin
+      context_write[i] = decision_step & (stage0_ctx == 5'(i));
+    end
+  end
+
+  // The table and A have no reset. The start pulse of every pass loads them
+  // before its first decision, and nothing reads them outside a pass. Their
+  // gate enables come from registers only, so the loop result never reaches a
+  // clock gate.
   always_ff @(posedge clk) begin
-    if (rst | start) begin
-      for (int i = 0; i < STORED_CONTEXTS; i++) begin
+    for (int i = 0; i < STORED_CONTEXTS; i++) begin
+      if (start) begin
         context_state[i] <= initial_state(i);
         context_mps[i]   <= 1'b0;
+      end else if (context_write[i]) begin
+        context_state[i] <= state_next;
+        context_mps[i]   <= mps_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
       interval_q <= 15'd0;
-    end else if (advance & stage0_decision) begin
-      for (int i = 0; i < STORED_CONTEXTS; i++) begin
-        if (stage0_ctx == 5'(i)) begin
-          context_state[i] <= state_next;
-          context_mps[i]   <= mps_next;
-        end
-      end
+    end else if (decision_step) begin
       interval_q <= interval_next;
     end
   end
 
   // Stage 1 results, zero when no decision so that stage 2 holds C. Bits 15
-  // and 1 of every Qe are 0 and are not stored.
+  // and 1 of every Qe are 0 and are not stored. Stage 2 adds them in every
+  // cycle without a valid bit, so they keep their reset.
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage1_addend    <= 14'd0;
-      stage1_shift     <= 4'd0;
-      stage1_raw       <= 1'b0;
-      stage1_raw_count <= 4'd0;
-      stage1_raw_bits  <= 8'd0;
-      stage1_flush     <= 1'b0;
+      stage1_addend <= 14'd0;
+      stage1_shift  <= 4'd0;
+      stage1_raw    <= 1'b0;
+      stage1_flush  <= 1'b0;
     end else if (advance) begin
-      stage1_addend    <= (stage0_decision & ~take_qe) ? {qe_read[14:2], qe_read[0]} : 14'd0;
-      stage1_shift     <= stage0_decision ? shift_next : 4'd0;
-      stage1_raw       <= stage0_raw;
+      stage1_addend <= (stage0_decision & ~take_qe) ? {qe_read[14:2], qe_read[0]} : 14'd0;
+      stage1_shift  <= stage0_decision ? shift_next : 4'd0;
+      stage1_raw    <= stage0_raw;
+      stage1_flush  <= stage0_flush;
+    end
+  end
+
+  // Raw group data
+  always_ff @(posedge clk) begin
+    if (advance & stage0_raw) begin
       stage1_raw_count <= stage0_raw_count;
       stage1_raw_bits  <= stage0_raw_bits;
-      stage1_flush     <= stage0_flush;
     end
   end
 
@@ -444,17 +474,26 @@ module mq_coder (
   assign buffer_next = buffer_byteout;
   assign first_next  = first_q & ~out_first;
 
+  // Counter and first-byte flag
   always_ff @(posedge clk) begin
     if (rst | start) begin
+      ct_q    <= 4'd12;
+      first_q <= 1'b1;
+    end else if (advance) begin
+      ct_q    <= ct_next;
+      first_q <= first_next;
+    end
+  end
+
+  // C and B need no reset. Between a reset and the first start CT stays at
+  // 12 and no decision arrives, so no byte-out reads them.
+  always_ff @(posedge clk) begin
+    if (start) begin
       code_q   <= 27'd0;
-      ct_q     <= 4'd12;
       buffer_q <= 8'd0;
-      first_q  <= 1'b1;
     end else if (advance) begin
       code_q   <= code_next[27:1];
-      ct_q     <= ct_next;
       buffer_q <= buffer_next;
-      first_q  <= first_next;
     end
   end
 
@@ -481,6 +520,8 @@ module mq_coder (
   logic [3:0]  raw_rest_total;
   logic        raw_complete_two;
   logic        raw_partial;
+  logic        raw_active;
+  logic        raw_step;
 
   logic [7:1]  raw_byte_next;
   logic [2:0]  raw_fill_next;
@@ -496,12 +537,14 @@ module mq_coder (
   assign raw_rest_total   = {1'b0, raw_total[2:0]} + {3'd0, raw_first_ff};
   assign raw_complete_two = raw_complete & raw_rest_total[3];
   assign raw_partial      = (raw_fill_q > {2'd0, raw_hold_q});
+  assign raw_active       = raw_mode_q & stage1_raw & (phase_q == PHASE_RUN);
+  assign raw_step         = advance & raw_active;
 
   always_comb begin
     raw_byte_next = raw_byte_q;
     raw_fill_next = raw_fill_q;
     raw_hold_next = raw_hold_q;
-    if (raw_mode_q & stage1_raw & (phase_q == PHASE_RUN)) begin
+    if (raw_active) begin
       if (~raw_complete) begin
         raw_byte_next = raw_merged[15:9];
         raw_fill_next = raw_total[2:0];
@@ -517,15 +560,23 @@ module mq_coder (
     end
   end
 
+  // Fill count and held 0xFF
   always_ff @(posedge clk) begin
     if (rst | start) begin
-      raw_byte_q <= 7'd0;
       raw_fill_q <= 3'd0;
       raw_hold_q <= 1'b0;
     end else if (advance) begin
-      raw_byte_q <= raw_byte_next;
       raw_fill_q <= raw_fill_next;
       raw_hold_q <= raw_hold_next;
+    end
+  end
+
+  // Partial byte, read only in raw passes
+  always_ff @(posedge clk) begin
+    if (start) begin
+      raw_byte_q <= 7'd0;
+    end else if (raw_step) begin
+      raw_byte_q <= raw_byte_next;
     end
   end
 
@@ -615,10 +666,15 @@ module mq_coder (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_count_q <= 2'd0;
-      out_byte0_q <= 8'd0;
-      out_byte1_q <= 8'd0;
     end else if (advance) begin
       out_count_q <= emit_count;
+    end
+  end
+
+  // The bytes are read only under out_count. Their enable stays advance
+  // because emit_count settles at the end of the byte-out loop.
+  always_ff @(posedge clk) begin
+    if (advance) begin
       out_byte0_q <= emit_byte0;
       out_byte1_q <= emit_byte1;
     end
