@@ -93,18 +93,16 @@ module coding_lane (
   lane_t lane_state;
   logic  pick_full;
   logic  pick_buf;
+  logic  block_pick;
   logic  block_sent;
 
-  assign pick_full = (buffer_state[0] == BUFFER_FULL) | (buffer_state[1] == BUFFER_FULL);
-  assign pick_buf  = (buffer_state[1] == BUFFER_FULL);
+  assign pick_full  = (buffer_state[0] == BUFFER_FULL) | (buffer_state[1] == BUFFER_FULL);
+  assign pick_buf   = (buffer_state[1] == BUFFER_FULL);
+  assign block_pick = (lane_state == LANE_IDLE) & pick_full;
 
-  // At most one loaded block waits, so its header fields need one register
-  // and the coding block's fields are never chosen by buffer.
   always_ff @(posedge gclk) begin
     if (rst) begin
       buffer_state <= '{BUFFER_FREE, BUFFER_FREE};
-      info         <= '0;
-      info_wait    <= '0;
       fill_buf     <= 1'b0;
       code_buf     <= 1'b0;
       lane_state   <= LANE_IDLE;
@@ -115,14 +113,12 @@ module coding_lane (
       end
       if (load_done) begin
         buffer_state[fill_buf] <= BUFFER_FULL;
-        info_wait              <= load_info;
       end
       case (lane_state)
         LANE_IDLE: begin
-          if (pick_full) begin
+          if (block_pick) begin
             buffer_state[pick_buf] <= BUFFER_CODING;
             code_buf               <= pick_buf;
-            info                   <= info_wait;
             lane_state             <= LANE_START;
           end
         end
@@ -144,6 +140,23 @@ module coding_lane (
           end
         end
       endcase
+    end
+  end
+
+  // Block header fields
+  // At most one loaded block waits, so its header needs one register and the
+  // coding block's fields are never chosen by buffer. Neither register is
+  // reset: info_wait is read only while a buffer is full, which the same
+  // load_done sets, and info only after the pick that loads it.
+  always_ff @(posedge gclk) begin
+    if (load_done) begin
+      info_wait <= load_info;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (block_pick) begin
+      info <= info_wait;
     end
   end
 
@@ -212,13 +225,11 @@ module coding_lane (
   );
 
   // Next-slice significance, one register after the array
+  // It loads every cycle without reset, because the modeler takes it only
+  // two cycles after its own next-slice read.
   always_ff @(posedge gclk) begin
-    if (rst) begin
-      next_slice_sig_q <= 16'd0;
-    end else begin
-      for (int x = 0; x < 16; x++) begin
-        next_slice_sig_q[x] <= flag_rdata[4*x];
-      end
+    for (int x = 0; x < 16; x++) begin
+      next_slice_sig_q[x] <= flag_rdata[4*x];
     end
   end
 

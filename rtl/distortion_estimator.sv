@@ -75,19 +75,21 @@ module distortion_estimator (
   always_ff @(posedge clk) begin
     if (rst) begin
       column_valid_q <= 1'b0;
-      column_last_q  <= 1'b0;
-      column_top_q   <= 1'b0;
-      sp_column_q    <= 10'd0;
-      cu_column_q    <= 10'd0;
-      mr_column_q    <= 9'd0;
     end else begin
       column_valid_q <= column_valid;
-      column_last_q  <= column_last;
-      column_top_q   <= column_top;
-      sp_column_q    <= sp_column;
-      cu_column_q    <= cu_column;
-      mr_column_q    <= mr_column;
     end
+  end
+
+  // Column stage, read only under column_valid_q
+  // It loads every cycle instead of under column_valid. That signal carries
+  // the modeler's advance, which arrives late, and as a gate enable it cost
+  // the block more logic than the gate saved.
+  always_ff @(posedge clk) begin
+    column_last_q <= column_last;
+    column_top_q  <= column_top;
+    sp_column_q   <= sp_column;
+    cu_column_q   <= cu_column;
+    mr_column_q   <= mr_column;
   end
 
   // ==========================================================================
@@ -113,7 +115,9 @@ module distortion_estimator (
   assign mr_total = mr_acc_q + {{(REF_BITS-9){mr_column_q[8]}}, mr_column_q};
   assign close    = column_valid_q & column_last_q;
 
-  // The first column of a pass adds to zero, left by the close of the last
+  // The first column of a pass adds to zero, left by the close of the last.
+  // The reset stays, because no input marks the first column of a pass and
+  // the first pass after a reset would otherwise add to a stale sum.
   always_ff @(posedge clk) begin
     if (rst) begin
       sp_acc_q <= '0;
@@ -126,19 +130,28 @@ module distortion_estimator (
     end
   end
 
-  // The top bit-plane has a cleanup pass only
+  // Pass results, read only while pending
+  // The top bit-plane has a cleanup pass only.
+  always_ff @(posedge clk) begin
+    if (close & ~column_top_q) begin
+      sp_result_q <= sp_total;
+      mr_result_q <= mr_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close) begin
+      cu_result_q <= cu_total;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      sp_result_q  <= '0;
-      cu_result_q  <= '0;
-      mr_result_q  <= '0;
       sp_pending_q <= 1'b0;
       cu_pending_q <= 1'b0;
       mr_pending_q <= 1'b0;
     end else begin
       if (close & ~column_top_q) begin
-        sp_result_q  <= sp_total;
-        mr_result_q  <= mr_total;
         sp_pending_q <= 1'b1;
         mr_pending_q <= 1'b1;
       end else begin
@@ -146,7 +159,6 @@ module distortion_estimator (
         mr_pending_q <= mr_pending_q & ~mr_take;
       end
       if (close) begin
-        cu_result_q  <= cu_total;
         cu_pending_q <= 1'b1;
       end else begin
         cu_pending_q <= cu_pending_q & ~cu_take;
