@@ -181,6 +181,7 @@ module segment_writer (
     logic [25:0] closed_dist_q;
 
     logic        take;
+    logic [55:0] pack_live;
     logic [15:0] incoming;
     logic [71:0] merged;
     logic [3:0]  total;
@@ -201,12 +202,16 @@ module segment_writer (
     logic        read_takes_word;
     logic        pop;
     logic        closed_next;
+    logic        dist_arrives;
     count_t      used_next;
 
-    // Byte packing, first byte in bits 7:0
+    // Byte packing, first byte in bits 7:0. pack_q has no reset, so its
+    // bytes are ignored while the fill is zero. Bytes above the fill are
+    // then zero from the first byte taken after a reset.
     assign take      = ready_q[region] & (byte_count[region] != 2'd0);
     assign incoming  = (byte_count[region] == 2'd2) ? byte_pair[region] : {8'd0, byte_pair[region][7:0]};
-    assign merged    = {16'd0, pack_q} | ({56'd0, take ? incoming : 16'd0} << {fill_q, 3'b000});
+    assign pack_live = (fill_q != 3'd0) ? pack_q : 56'd0;
+    assign merged    = {16'd0, pack_live} | ({56'd0, take ? incoming : 16'd0} << {fill_q, 3'b000});
     assign total     = {1'b0, fill_q} + (take ? {2'd0, byte_count[region]} : 4'd0);
     assign word_full = total[3];
     assign hold_free = ~hold_valid_q | write_grant[region];
@@ -240,6 +245,8 @@ module segment_writer (
     // A pass closes once its length and distortion are both known
     assign close_now  = open_q & (open_has_length_q | coder_done[region]) & (open_has_dist_q | pass_end[region]);
     assign close_dist = open_has_dist_q ? open_dist_q : pass_dist[region];
+
+    assign dist_arrives = pass_end[region] & ~pass_begin[region] & ~close_now;
 
     // Head of the region: the closed pass, else the open one. A closed pass
     // has handed over all its bytes and no later pass can add any while it
@@ -306,9 +313,7 @@ module segment_writer (
     // Packing and offsets
     always_ff @(posedge clk) begin
       if (rst) begin
-        pack_q          <= 56'd0;
         fill_q          <= 3'd0;
-        hold_q          <= 64'd0;
         hold_valid_q    <= 1'b0;
         closing_q       <= 1'b0;
         write_offset_q  <= '0;
@@ -316,9 +321,7 @@ module segment_writer (
         used_q          <= '0;
         ready_q[region] <= 1'b0;
       end else begin
-        pack_q          <= pack_next;
         fill_q          <= fill_next;
-        hold_q          <= hold_next;
         hold_valid_q    <= hold_valid_next;
         closing_q       <= closing_next;
         used_q          <= used_next;
@@ -332,17 +335,32 @@ module segment_writer (
       end
     end
 
+    // Byte assembly
+    // The word loads in every cycle of a closing pass, which keeps the late
+    // write grant out of its enable. A load that moves no byte writes back
+    // the bytes that count unchanged.
+    always_ff @(posedge clk) begin
+      if (take | closing_q) begin
+        pack_q <= pack_next;
+      end
+    end
+
+    // Word waiting for the buffer
+    // The late write grant reaches this enable through move_partial.
+    always_ff @(posedge clk) begin
+      if (word_full | move_partial) begin
+        hold_q <= hold_next;
+      end
+    end
+
     // Open pass
     always_ff @(posedge clk) begin
       if (rst) begin
         open_q            <= 1'b0;
-        open_pass_q       <= 6'd0;
         open_has_length_q <= 1'b0;
         open_has_dist_q   <= 1'b0;
-        open_dist_q       <= 26'd0;
       end else if (pass_begin[region]) begin
         open_q            <= 1'b1;
-        open_pass_q       <= pass_index[region];
         open_has_length_q <= 1'b0;
         open_has_dist_q   <= 1'b0;
       end else if (close_now) begin
@@ -353,8 +371,19 @@ module segment_writer (
         end
         if (pass_end[region]) begin
           open_has_dist_q <= 1'b1;
-          open_dist_q     <= pass_dist[region];
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pass_begin[region]) begin
+        open_pass_q <= pass_index[region];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (dist_arrives) begin
+        open_dist_q <= pass_dist[region];
       end
     end
 
@@ -363,19 +392,22 @@ module segment_writer (
     // closed.
     always_ff @(posedge clk) begin
       if (rst) begin
-        closed_q        <= 1'b0;
-        closed_pass_q   <= 6'd0;
-        closed_length_q <= 15'd0;
-        closed_dist_q   <= 26'd0;
+        closed_q <= 1'b0;
       end else begin
         closed_q <= closed_next;
-        if (close_now) begin
-          closed_pass_q <= open_pass_q;
-          closed_dist_q <= close_dist;
-        end
-        if (coder_done[region]) begin
-          closed_length_q <= coder_length[region];
-        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (close_now) begin
+        closed_pass_q <= open_pass_q;
+        closed_dist_q <= close_dist;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (coder_done[region]) begin
+        closed_length_q <= coder_length[region];
       end
     end
 
@@ -517,35 +549,43 @@ module segment_writer (
   assign issue    = read_wins | block_issue;
   assign transfer = out_valid & out_ready;
 
+  // Slot state
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_data_q   <= 64'd0;
-      slot_kind_q   <= KIND_DATA;
-      slot_pass_q   <= 6'd0;
-      slot_eight_q  <= 1'b0;
-      slot_length_q <= 15'd0;
-      slot_dist_q   <= 26'd0;
-      slot_ready_q  <= 1'b0;
-      slot_full_q   <= 1'b0;
-      landing_q     <= 1'b0;
+      slot_ready_q <= 1'b0;
+      slot_full_q  <= 1'b0;
+      landing_q    <= 1'b0;
     end else begin
       landing_q <= read_wins & read_needs_port;
       if (issue) begin
-        slot_kind_q   <= block_issue ? KIND_BLOCK : read_kind[read_region];
-        slot_pass_q   <= block_issue ? 6'd0 : read_pass[read_region];
-        slot_eight_q  <= block_issue ? 1'b0 : read_eight[read_region];
-        slot_length_q <= block_issue ? 15'd0 : read_length[read_region];
-        slot_dist_q   <= block_issue ? 26'd0 : read_dist[read_region];
-        slot_data_q   <= block_issue ? {50'd0, block_record_q} : 64'd0;
-        slot_ready_q  <= ~read_needs_port | block_issue;
-        slot_full_q   <= 1'b1;
+        slot_ready_q <= ~read_needs_port | block_issue;
+        slot_full_q  <= 1'b1;
       end else if (landing_q) begin
-        slot_data_q  <= buffer_rdata;
         slot_ready_q <= 1'b1;
       end else if (transfer) begin
         slot_ready_q <= 1'b0;
         slot_full_q  <= 1'b0;
       end
+    end
+  end
+
+  // Slot fields
+  // The packer takes these only with out_valid, so they carry no reset.
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      slot_kind_q   <= block_issue ? KIND_BLOCK : read_kind[read_region];
+      slot_pass_q   <= block_issue ? 6'd0 : read_pass[read_region];
+      slot_eight_q  <= block_issue ? 1'b0 : read_eight[read_region];
+      slot_length_q <= block_issue ? 15'd0 : read_length[read_region];
+      slot_dist_q   <= block_issue ? 26'd0 : read_dist[read_region];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      slot_data_q <= block_issue ? {50'd0, block_record_q} : 64'd0;
+    end else if (landing_q) begin
+      slot_data_q <= buffer_rdata;
     end
   end
 
@@ -566,16 +606,14 @@ module segment_writer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      block_state_q  <= BLOCK_IDLE;
-      block_record_q <= 14'd0;
-      block_sent_q   <= 1'b0;
+      block_state_q <= BLOCK_IDLE;
+      block_sent_q  <= 1'b0;
     end else begin
       block_sent_q <= transfer & (out_kind == KIND_BLOCK);
       case (block_state_q)
         BLOCK_IDLE    : begin
           if (block_end) begin
-            block_state_q  <= BLOCK_WAITING;
-            block_record_q <= {block_slice_causal, block_bypass, block_band, block_pass_count, block_zero_planes};
+            block_state_q <= BLOCK_WAITING;
           end
         end
         BLOCK_WAITING : begin
@@ -589,6 +627,12 @@ module segment_writer (
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((block_state_q == BLOCK_IDLE) & block_end) begin
+      block_record_q <= {block_slice_causal, block_bypass, block_band, block_pass_count, block_zero_planes};
     end
   end
 
