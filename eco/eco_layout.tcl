@@ -237,6 +237,9 @@ foreach entry $eco_flops {
     }
   }
   attach $inst CLK $best
+  if {[clock_origin [[$inst findITerm CLK] getNet]] ne $origin} {
+    error "eco: $name is not clocked behind $origin"
+  }
   note "clock $name -> [$best getName] (origin $origin, nearest sink [format %.1f [expr {$best_distance / 1000.0}]] um)"
 }
 

@@ -633,6 +633,7 @@ def main():
     functions = function_table(cells)
     base = Netlist(args.base, cells)
     eco = Netlist(args.eco, cells)
+    unpaired_gates = pair_gates(base, eco)
     constants = {"scan_en": 0}
     base_values, base_keys = simulate(base, functions, constants)
     eco_values, eco_keys = simulate(eco, functions, constants)
@@ -662,6 +663,9 @@ def main():
     write_patch(args.patch, eco, mapper, removed)
 
     with open(args.report, "w") as out:
+        out.write(f"clock gates without a base twin {len(unpaired_gates)}\n")
+        for name in unpaired_gates:
+            out.write(f"  {name}\n")
         out.write(f"changed endpoints {len(changed)}\n")
         for end, why in changed:
             out.write(f"  {end}  {why}\n")
@@ -701,6 +705,62 @@ def clock_source(netlist, net):
             net = connections["CLK"]
         else:
             net = connections["A"]
+
+
+def gate_sinks(netlist):
+    """Flip-flops behind each clock gate, through the buffers and inverters
+    of a clock tree."""
+    sinks = {}
+    for name, (master, connections) in netlist.insts.items():
+        if not master.startswith("ICG"):
+            continue
+        found = set()
+        stack = [connections.get("GCLK")]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for load, pin in netlist.loads.get(net, []):
+                if load == "<assign>":
+                    stack.append(pin)
+                    continue
+                load_master, load_connections = netlist.insts[load]
+                if is_flop(load_master) and pin == "CLK":
+                    found.add(load)
+                elif re.match(r"(BUF|INV|HB)", load_master):
+                    stack.extend(net for out, net in load_connections.items() if out == "Y")
+        sinks[name] = found
+    return sinks
+
+
+def pair_gates(base, eco):
+    """Gives each clock gate of the ECO netlist the name of the base gate
+    that clocks the same registers, since synthesis numbers inferred gates
+    anew. A gate pairs by its clock and registers alone; its test enable is
+    scan structure of the base. Returns the ECO names that found no pair."""
+    base_sinks = gate_sinks(base)
+    owner = {}
+    for gate, flops in base_sinks.items():
+        for flop in flops:
+            owner[flop] = gate
+    renames = {}
+    unpaired = []
+    for gate, flops in gate_sinks(eco).items():
+        votes = defaultdict(int)
+        for flop in flops:
+            if flop in owner:
+                votes[owner[flop]] += 1
+        if votes:
+            renames[gate] = max(sorted(votes), key=lambda name: votes[name])
+        else:
+            unpaired.append(gate)
+    if len(set(renames.values())) != len(renames):
+        sys.exit("eco_map: two ECO clock gates pair with one base gate")
+    eco.insts = {renames.get(name, name): value for name, value in eco.insts.items()}
+    eco.index()
+    return unpaired
 
 
 def write_patch(path, eco, mapper, removed):
