@@ -81,24 +81,25 @@ index d7dacda..503923f 100644
        end
        ADDR_STATUS: begin
 diff --git a/rtl/coding_lane.sv b/rtl/coding_lane.sv
-index a121afa..ee3840c 100644
+index 8aa0f10..d5d289f 100644
 --- a/rtl/coding_lane.sv
 +++ b/rtl/coding_lane.sv
-@@ -208,9 +208,10 @@ module coding_lane (
-     .wmask (flag_wmask)
-   );
+@@ -226,10 +226,11 @@ module coding_lane (
  
--  // Next-slice significance, one register after the array
-+  // Next-slice significance, one register after the array. A slice-causal
-+  // block holds it clear, which hides slice z + 1 from every context.
+   // Next-slice significance, one register after the array
+   // It loads every cycle without reset, because the modeler takes it only
+-  // two cycles after its own next-slice read.
++  // two cycles after its own next-slice read. A slice-causal block holds it
++  // clear, which hides slice z + 1 from every context.
    always_ff @(posedge gclk) begin
--    if (rst) begin
-+    if (rst | info.slice_causal) begin
-       next_slice_sig_q <= 16'd0;
-     end else begin
-       for (int x = 0; x < 16; x++) begin
+     for (int x = 0; x < 16; x++) begin
+-      next_slice_sig_q[x] <= flag_rdata[4*x];
++      next_slice_sig_q[x] <= flag_rdata[4*x] & ~info.slice_causal;
+     end
+   end
+ 
 diff --git a/rtl/coef_loader.sv b/rtl/coef_loader.sv
-index ef78377..925aaff 100644
+index 5b04f8f..cbd56ec 100644
 --- a/rtl/coef_loader.sv
 +++ b/rtl/coef_loader.sv
 @@ -18,6 +18,7 @@ module coef_loader #(
@@ -109,7 +110,7 @@ index ef78377..925aaff 100644
    input  logic                 cfg_loaded,
  
    // Lanes
-@@ -159,6 +160,7 @@ module coef_loader #(
+@@ -171,6 +172,7 @@ module coef_loader #(
    logic [7:0]           tag_q;
    logic [1:0]           band_q;
    logic                 bypass_q;
@@ -117,23 +118,21 @@ index ef78377..925aaff 100644
    logic [63:0]          pair_low_q;
    logic [14:0]          magnitude_or_q;
    logic                 header_beat;
-@@ -204,6 +206,7 @@ module coef_loader #(
-       tag_q          <= 8'd0;
-       band_q         <= 2'd0;
-       bypass_q       <= 1'b0;
-+      slice_causal_q <= 1'b0;
-       pair_low_q     <= 64'd0;
-       magnitude_or_q <= 15'd0;
-     end else begin
-@@ -214,6 +217,7 @@ module coef_loader #(
-         tag_q          <= head_data_q[7:0];
-         band_q         <= head_data_q[9:8];
-         bypass_q       <= cfg_bypass;
-+        slice_causal_q <= cfg_slice_causal;
-         magnitude_or_q <= 15'd0;
-         if (new_lane) begin
-           lane_q      <= chosen;
-@@ -241,7 +245,7 @@ module coef_loader #(
+@@ -236,9 +238,10 @@ module coef_loader #(
+   // Header fields
+   always_ff @(posedge clk) begin
+     if (take_header) begin
+-      tag_q    <= head_data_q[7:0];
+-      band_q   <= head_data_q[9:8];
+-      bypass_q <= cfg_bypass;
++      tag_q          <= head_data_q[7:0];
++      band_q         <= head_data_q[9:8];
++      bypass_q       <= cfg_bypass;
++      slice_causal_q <= cfg_slice_causal;
+     end
+   end
+ 
+@@ -267,7 +270,7 @@ module coef_loader #(
    logic [7:0]           load_addr_q;
    logic [127:0]         load_data_q;
    logic [NUM_LANES-1:0] load_done_q;
@@ -142,25 +141,16 @@ index ef78377..925aaff 100644
    logic                 count_block_in_q;
    logic                 count_sync_error_q;
    logic                 pair_write;
-@@ -256,7 +260,7 @@ module coef_loader #(
-       load_addr_q        <= 8'd0;
-       load_data_q        <= 128'd0;
-       load_done_q        <= '0;
--      load_info_q        <= 16'd0;
-+      load_info_q        <= 17'd0;
-       count_block_in_q   <= 1'b0;
-       count_sync_error_q <= 1'b0;
-     end else begin
-@@ -270,7 +274,7 @@ module coef_loader #(
-         load_data_q <= {head_data_q, pair_low_q};
-       end
-       if (last_beat) begin
--        load_info_q <= {bypass_q, band_q, tag_q, ~(|magnitude_or), top_plane};
-+        load_info_q <= {slice_causal_q, bypass_q, band_q, tag_q, ~(|magnitude_or), top_plane};
-       end
+@@ -302,7 +305,7 @@ module coef_loader #(
+   // Block header for the lane, taken under load_done
+   always_ff @(posedge clk) begin
+     if (last_beat) begin
+-      load_info_q <= {bypass_q, band_q, tag_q, ~(|magnitude_or), top_plane};
++      load_info_q <= {slice_causal_q, bypass_q, band_q, tag_q, ~(|magnitude_or), top_plane};
      end
    end
-@@ -280,8 +284,7 @@ module coef_loader #(
+ 
+@@ -311,8 +314,7 @@ module coef_loader #(
    assign load_addr        = load_addr_q;
    assign load_data        = load_data_q;
    assign load_done        = load_done_q;
@@ -171,7 +161,7 @@ index ef78377..925aaff 100644
    assign count_sync_error = count_sync_error_q;
  
 diff --git a/rtl/slope_t1.sv b/rtl/slope_t1.sv
-index 311f060..acf1abb 100644
+index 61b3baf..2f11cd4 100644
 --- a/rtl/slope_t1.sv
 +++ b/rtl/slope_t1.sv
 @@ -84,6 +84,7 @@ module slope_t1 #(
