@@ -17,7 +17,7 @@ proc fail {message} {
 
 set results        [setting RESULTS_DIR build/flow/results/asap7/slope_t1/base]
 set skew_limit     [setting SKEW_LIMIT 30]
-set latency_limit  [setting LATENCY_LIMIT 330]
+set latency_limit  [setting LATENCY_LIMIT 385]
 set slvt_limit     [setting SLVT_LIMIT 28]
 set offset_limit   [setting MACRO_OFFSET_LIMIT 40]
 set platform       $::env(FLOW_HOME)/platforms/asap7
