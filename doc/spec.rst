@@ -411,49 +411,60 @@ The mission's estimate of about 48,000 placed cells assumed about 1.5 cells
 a register. In ASAP7 with full scan a register costs about three cells: a
 scan flip-flop with a QN output only, an inverter for the true output, and an
 AO32 for its enable and synchronous reset, since no scan flip-flop has
-either. Synthesis cannot turn these enables into clock gates, because every
-enable includes the synchronous reset (the synthesis tool reports that no
-enable can be taken). The plan is therefore corrected from synthesis, unit by
-unit, as the table shows. Each unit was synthesized as its own top with the
-block's script; the whole block's synthesis shares logic across unit
-boundaries, so the rows sum to slightly less than its total.
+either. In release 1.0 every register had a synchronous reset, and synthesis
+took no enable as a clock gate, so the plan was corrected to 73,600 placed
+cells from synthesis. Release 1.1 removes the resets that the function does
+not need and clocks the data registers through gates (section 8), which
+takes the AO32 and most of the inverters away.
 
-=====================  ==========  ==================  ====================
-Unit                   Instances   Cells (registers)   Cells in the block
-                                   each
-=====================  ==========  ==================  ====================
-coding lane            4           15,714 (3,083)      62,856
-  context modeler      1 a lane    3,643 (790)
-  MQ coder             3 a lane    2,013 (285)
-  decision queue       3 a lane    860 (194)
-  distortion           1 a lane    882 (147)
-  segment writer       1 a lane    3,346 (826)
-coefficient loader     1           1,372 (419)         1,372
-output packer          1           2,030 (545)         2,030
-APB registers          1           773 (206)           773
-top, resets, glue      1           1,709 (6)           1,709
-whole block                        68,740 (13,508)     68,740
-=====================  ==========  ==================  ====================
+The table gives the cells, registers and clock gates of each unit in the
+whole block, before and after, from a synthesis that keeps every module and
+optimizes logic across their borders (``make unit-table``). Its cells sum to
+slightly less than those of the flat synthesis, and macros are not counted.
 
-The sub-units of a lane sum to more than the lane, whose synthesis shares
-their boundary logic. The 18 macros are counted among the cells of their
-units. The layout adds the cells below to the 68,722 standard cells of
-synthesis.
+==========================  ===============  ===============  ======  =====
+Unit                        Cells            Registers        Gates   Gates
+                            1.0 / 1.1        (both)           1.0     1.1
+==========================  ===============  ===============  ======  =====
+context modeler             10,284 / 7,900   3,160            0       276
+MQ coder                    24,848 / 21,712  3,420            0       332
+decision queue              6,696 / 5,112    1,624            0       100
+distortion estimator        3,576 / 3,252    588              0       20
+segment writer              12,324 / 10,476  3,304            0       232
+lane control and memories   4,144 / 3,400    236              4       16
+coefficient loader          1,276 / 935      419              0       29
+output packer               2,133 / 1,897    545              0       27
+APB registers               742 / 784        206              2       28
+top and resets              395 / 406        6                0       0
+whole block                 66,418 / 55,874  13,508           6       1,060
+==========================  ===============  ===============  ======  =====
 
-==========================  ======  ==========================================
-Layout addition             Cells   Basis
-==========================  ======  ==========================================
-clock tree                  700     one buffer for about 20 sinks, 6 gates
-scan_en tree                520     one buffer for 32 flip-flops, three levels
-scan ports and lockup       17      a buffer for each scan output, one latch
-setup repair                2,400   run r4
-hold repair                 900     section 5.1, run r4
-port buffers and slew        330     run r4
-corrected plan              73,600
-==========================  ======  ==========================================
+The gates of release 1.1 include the 22 memory gates: one in each lane's
+segment writer, two in the output packer, and four in each lane's control
+for the coefficient buffers and the two ports of the flag array. The
+inverters that read a register output directly fall from 10,989 to 7,172
+(``scripts/register_outputs.py`` on the flat netlist). The rest read a
+register's QN where the logic needs the true value: synthesis stores each
+register in its source polarity, which the equivalence and RTL checks of
+sign-off need to pair registers, and absorbs an inverter into the reading
+gate wherever a gate of the other polarity exists.
 
-The project's own cell check holds the placed cells to the corrected plan
-with 5% margin.
+The layout adds the cells below to the synthesized netlist, by cause
+(``scripts/repair_causes.tcl``).
+
+==========================  ==========  ==========
+Layout addition             Run r4      Run r5
+==========================  ==========  ==========
+clock tree                  698         1,567
+``scan_en`` trees           519         601
+setup repair                2,408       1,253
+hold repair                 869         1,595
+port buffers and slew       330         299
+placed cells                73,320      61,375
+==========================  ==========  ==========
+
+The project's own cell check holds the placed cells to the figure of the
+latest release with 5% margin: 61,400 for release 1.1 (61,375 in run r5).
 
 4. Floorplan
 ============
@@ -463,23 +474,23 @@ with 5% margin.
 
 The outline is sized from the synthesized netlist at 56% starting
 utilization, macros included, with a core 1.6 times as wide as it is tall
-(``flow/outline.tcl``). The figures below are those of the frozen RTL at four
-lanes (run r1).
+(``flow/outline.tcl``). It was derived again at the RTL freeze of release
+1.1 from its netlist. The table gives both.
 
-==========================  ==================================================
-Quantity                    Value
-==========================  ==================================================
-standard-cell area          9,266.7 um2 (synthesis)
-macro area                  16,572.9 um2 (18 macros)
-core area                   (9,266.7 + 16,572.9) / 0.56 = 46,138 um2
-core                        272.11 x 169.56 um, 628 rows of 0.27 um
-die                         274.27 x 171.72 um, core margin 1.08 um
-==========================  ==================================================
+==========================  ===============================  ===============================
+Quantity                    Release 1.0 (run r1)             Release 1.1 (run r5)
+==========================  ===============================  ===============================
+standard-cell area          9,266.7 um2                      8,218.1 um2
+macro area                  16,572.9 um2 (18 macros)         16,572.9 um2
+core area                   46,138 um2                       44,267 um2
+core                        272.11 x 169.56 um, 628 rows     264.44 x 167.40 um, 620 rows
+die                         274.27 x 171.72 um (47,097 um2)  266.60 x 169.56 um (45,204 um2)
+==========================  ===============================  ===============================
 
-The RTL is frozen at commit 51cdd08, with this outline: a die of 274.27 by
-171.72 um (47,097 um2) around a core of 272.11 by 169.56 um (46,138 um2).
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+The core margin is 1.08 um and a row is 0.27 um tall. The RTL of release 1.0
+was frozen at commit 51cdd08 and that of release 1.1 at the commit that
+records run r5. After a freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 The row count is a multiple of 8 plus 4, so that macros abutting the top and
 bottom core edges have their M4 pins on tracks.
@@ -558,12 +569,21 @@ its neighbour's SI, which has about 20 ps of hold slack, with a buffer:
 macro inputs. With the offset and the margin of 10 ps about 2,500 hold
 buffers were expected, mostly on scan paths between registers of different
 leaves of the tree; run r4 needed 869. With the clock gates of release 1.1
-the registers sit behind many more leaves, and run r5 needed 1,593.
+the registers sit behind many more leaves, and run r5 needed 1,595.
 
 The tree builds the offset by delaying the registers' leaves rather than by
-advancing the macros, so the registers' mean insertion is about 310 ps at SS
-(306.6 ps in run r4, against 267 ps in run r2 without the offset). Port budgets count from that mean, so
-the ports lose nothing by it.
+advancing the macros, so the registers' mean insertion was about 310 ps at SS
+in release 1.0 (306.6 ps in run r4, against 267 ps in run r2 without the
+offset). Port budgets count from that mean, so the ports lose nothing by it.
+
+In release 1.1 a register's clock passes two gates, its lane gate and the
+gate of its bank, and each memory's clock passes its own gate. The bank gate
+adds its delay of about 25 ps at SS and one more level of buffers behind it,
+about 25 ps, so the mean insertion is planned at about 350 ps (352.2 ps in
+run r5, on the path clk port, root buffer, lane gate, five levels, bank gate,
+leaf buffer). This is above the architecture's figure of about 300 ps; the
+chip's tree has to balance the block at this insertion. The project's clock
+check holds the mean to 385 ps, 10% above the plan.
 
 5.2 Crossings
 -------------
@@ -960,11 +980,11 @@ included
 
 The layout adds more clock tree, because each gate drives a subtree of its
 own, and more hold buffers, because registers behind different gates see
-more skew. A trial layout of the changed RTL (run r5) placed 61,400 cells:
-1,738 of clock tree, 1,593 hold buffers, 1,199 setup buffers and 601 of the
-``scan_en`` trees, against 698, 869, 2,408 and 519 in run r4. The project's
-goal is 62,500 placed cells, and its own cell check holds the layout to
-61,400 with 5% margin.
+more skew. Run r5 placed 61,375 cells, with 1,567 of clock tree, 1,595 hold
+buffers, 1,253 setup buffers and 601 of the ``scan_en`` trees, against 698,
+869, 2,408 and 519 in run r4 (section 3.6). The project's goal is 62,500
+placed cells, and its own cell check holds the layout to 61,400 with 5%
+margin.
 
 Power falls in three groups. The memory gates save about 41.5 mW of the macro
 group (section 8.4). The 10,680 gated register bits draw about 79% of the
