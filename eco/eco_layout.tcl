@@ -222,6 +222,7 @@ foreach entry $eco_flops {
   lassign $entry name master pins gate port
   set inst   [$block findInst $name]
   set origin [expr {$gate ne "" ? $gate : $port}]
+  if {$origin eq ""} { error "eco: no clock gate or clock port found for $name" }
   if {![dict exists $leaves $origin]} { error "eco: no clock leaf behind $origin" }
   set best ""
   set best_distance 0

@@ -173,7 +173,7 @@ class Netlist:
         self.assigns = []
         for left, right in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", text, re.M):
             self.assigns.append((split_bits(left, widths), split_bits(right, widths)))
-        body = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+        body = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
         for master, name, pins in body.findall(text):
             if master in ("module", "input", "output", "wire", "assign"):
                 continue
@@ -754,7 +754,7 @@ def pair_gates(base, eco):
                 votes[owner[flop]] += 1
         if votes:
             renames[gate] = max(sorted(votes), key=lambda name: votes[name])
-        else:
+        elif gate not in base.insts:
             unpaired.append(gate)
     if len(set(renames.values())) != len(renames):
         sys.exit("eco_map: two ECO clock gates pair with one base gate")
