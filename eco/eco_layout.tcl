@@ -233,9 +233,19 @@ foreach entry $eco_flops {
       set d [distance $inst $sink]
       if {$best eq "" || $d < $best_distance} {
         set best $net
+        set best_sink $sink
         set best_distance $d
       }
     }
+  }
+
+  # A flip-flop far from every sink of its gate would hang a long branch on
+  # the gate's net, which delays the base registers behind it and breaks
+  # their hold, so it goes beside the nearest sink instead.
+  if {$best_distance > 10000} {
+    $inst setLocation {*}[$best_sink getLocation]
+    note "placed $name beside [$best_sink getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its pins"
+    set best_distance 0
   }
   attach $inst CLK $best
   if {[clock_origin [[$inst findITerm CLK] getNet]] ne $origin} {
