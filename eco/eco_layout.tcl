@@ -542,6 +542,12 @@ report_worst_slack -min
 
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# The repairs legalize their buffers as they go, which would shift base
+# cells aside, so the base is locked until the buffers are placed in fill.
+foreach inst [$block getInsts] {
+  if {[dict exists $base_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
 repair_design
 
 # Each repair runs only where slack is missed, so no buffer is spent on
@@ -569,6 +575,10 @@ foreach inst [$block getInsts] {
   }
 }
 note "repair buffers [llength $buffers]"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_status $name]} { $inst setPlacementStatus [dict get $base_status $name] }
+}
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach name $held_insts {
