@@ -23,8 +23,10 @@ start  = "$base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_regs.ctrl_q[2]$_DFFE_PP_", "u_regs.hold_q[2]$_DFFE_PP_",
           "u_regs.shadow_q[2]$_DFFE_PP_", "u_loader.slice_causal_q$_DFFE_PP_",
-          "u_loader.load_info_q[16]$_DFFE_PP_", "_098340_", "_098341_", "_105313_", "_111013_", "_115448_", "_121088_"]
-reason = "SLICE_CAUSAL: flip-flops of CTRL bit 2 and of its loader copy, and gates of the base left without a load"
+          "u_loader.load_info_q[16]$_DFFE_PP_", "_086699_", "_091835_", "_091836_", "_091837_",
+          "g_lane[0].u_lane.info_wait[16]$_DFFE_PP__1049", "g_lane[1].u_lane.info_wait[16]$_DFFE_PP__1075",
+          "g_lane[2].u_lane.info_wait[16]$_DFFE_PP__1101", "g_lane[3].u_lane.info_wait[16]$_DFFE_PP__1127"]
+reason = "SLICE_CAUSAL: flip-flops of CTRL bit 2 and of its loader copy, and gates and tie cells of the base left without a load"
 
 [[goal]]
 figure = "cells_added"
