@@ -176,7 +176,7 @@ own-checks: xcheck xcheck-netlist check-channels check-clocks check-floorplan ch
             scan-shift scan-shift-broken
 
 # Placed cells against the corrected plan (specification, section 3.6)
-PLANNED_CELLS := 61400
+PLANNED_CELLS := 61500
 
 .PHONY: check-cells test-check-cells
 check-cells:
