@@ -14,7 +14,9 @@ the transform partition that abuts it, and its coded stream on the east edge,
 toward the packetizer across the die. Clocks, resets, APB and test pins are on
 the north edge. Signal pins are on M4 (west and east) and M5 (north). The
 block routes signals on M1 to M7; M8 and M9 carry only its power mesh, whose
-straps are the block's supply pins ``VDD`` and ``VSS``.
+straps are the block's supply pins ``VDD`` and ``VSS``. From release 1.1 the
+outline is 266.60 by 169.56 um (45,204 um2), against 274.27 by 171.72 um in
+release 1.0, with the pins on the same edges and in the same order.
 
 2. Clocks and resets
 ====================
@@ -35,7 +37,7 @@ its running clock. Either may be applied alone; the interface specification
 (section 4) gives what each does.
 
 The chip balances its clock tree against the block's insertion delay at each
-clock port, which the table gives from the project's clock check on run r4
+clock port, which the table gives from the project's clock check on run r5
 (SS, extracted parasitics). The port budgets of section 3 count from the
 mean arrival at the port registers. The ECO revision moves no clock cell, and
 its figures differ by under 1 ps.
@@ -43,12 +45,17 @@ its figures differ by under 1 ps.
 =========  ==================  ====================  ======================
 Clock      Mean insertion      Port registers        Skew at port registers
 =========  ==================  ====================  ======================
-clk        306.6 ps            303.5 ps (531)        4.6 ps
-pclk       131.2 ps            131.2 ps (37)         8.3 ps
+clk        352.2 ps            346.7 ps (403)        16.2 ps
+pclk       101.1 ps            101.2 ps (37)         0.9 ps
 =========  ==================  ====================  ======================
 
-The memories are clocked about 60 ps ahead of the registers on purpose
-(specification, section 5.1), so their clock pins arrive at 240 to 253 ps.
+Inside the block every register's clock passes its lane gate and the clock
+gate of its bank, and every memory's clock passes a gate of its own that
+opens only on an access (specification, sections 5.1 and 8). This is why the
+mean insertion of ``clk`` stands at 352 ps, against 306.6 ps in release 1.0.
+The memories are clocked about 50 to 60 ps ahead of the registers on purpose,
+so their clock pins arrive at 286 to 302 ps. All the gates pass the clock
+while ``scan_en`` is high.
 
 The block is delivered in two revisions with the same outline, pins, ports
 and timing views: ``slope_t1`` (base) and ``slope_t1_eco``, which adds the
@@ -80,7 +87,7 @@ mode the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act
 directly. In functional operation ``scan_en``, ``test_mode`` and ``scan_in``
 must be held low.
 
-The table gives each chain's length in flip-flops. Every chain inverts at
+The table gives each chain's length in flip-flops (runs r5 and eco2). Every chain inverts at
 each flip-flop, because the scan flip-flops have only an inverted output, so
 a chain passes data true or inverted by its length. Chain 0 begins with the
 41 ``pclk`` flip-flops (43 in the ECO revision), followed by a lockup latch (``scan_lockup``, a
@@ -88,13 +95,14 @@ DLLx1 on ``pclk``) and the ``clk`` flip-flops, so both clocks must pulse in
 shift. The others hold ``clk`` flip-flops only.
 
 =========  ==========================  ===============  ===============
-Chain      Ports                       Base (r4)        ECO revision
+Chain      Ports                       Base (r5)        ECO revision
 =========  ==========================  ===============  ===============
 0          scan_in[0], scan_out[0]     838              840
 1          scan_in[1], scan_out[1]     838              838
 2 to 8     scan_in[i], scan_out[i]     837              837
-9          scan_in[9], scan_out[9]     837              840
-10 to 15   scan_in[i], scan_out[i]     837              837
+9          scan_in[9], scan_out[9]     837              839
+10         scan_in[10], scan_out[10]   837              838
+11 to 15   scan_in[i], scan_out[i]     837              837
 =========  ==========================  ===============  ===============
 
 5. Power
@@ -104,8 +112,10 @@ The block's supply pins are its M9 straps of ``VDD`` and ``VSS`` (1.6 um
 wide, 10.8 um apart) and the M8 straps beneath them. The static drop of the
 sign-off analysis is fed over the whole length of every M9 strap, so it is the
 block's own drop from its pins to the cells, with the workload's power at the
-typical corner and the specification's macro power added. Run r4 gave 0.87%
-on ``VDD`` and 0.90% on ``VSS``.
+typical corner and the specification's macro power added. Run r5 gave 0.55%
+on the worst rail, with 65.6 mW on the workload (118.4 mW in release 1.0,
+run r4); the memories draw clock power only in the cycles in which they are
+accessed, so the block's current follows its traffic more closely than before.
 
 The drops of the block and of the chip's grid add. Of the 3% a rail, the
 block is given 1.0%, and the chip's grid, from its bumps to the block's M9
@@ -156,8 +166,8 @@ arc, its clock-to-output included; with both corners loaded, a fast model can
 take the slow corner's clock-to-output and hide hold misses at the top. The
 models are written from a copy of the functional constraints without
 ``set_driving_cell``, which would otherwise add the clock port's driving cell
-to every arc. The block leaves +6.8 ps of hold slack at FF inside it (run
-r4; +8.8 ps on the ECO revision, run eco1). A chip that times the block flat,
+to every arc. The block leaves +2.9 ps of hold slack at FF inside it (run
+r5; +3.5 ps on the ECO revision, run eco2). A chip that times the block flat,
 with its netlist and parasitics, sees it under the chip's own clock tree and
 should confirm hold inside the block at FF in that analysis.
 
@@ -235,20 +245,20 @@ apply to them as to any other cell of the top.
 
 Global routing of both revisions ends with no overflow in any channel between
 macros, and the router's checker finds no violation at any SRAM pin. The
-table gives the project's per-channel check on run r4 and on the ECO
+table gives the project's per-channel check on run r5 and on the ECO
 revision laid out on it, which gave the same figures.
 
 =====================  ===============  ===============  ======  ========  =======
 Channel                x (um)           y (um)           Gcells  Overflow  Markers
 =====================  ===============  ===============  ======  ========  =======
-east                   238.22 - 256.44  86.64 - 170.64   4704    0         0
-lane0_north            17.81 - 43.70    86.64 - 170.64   6762    0         0
-lane0_south            9.46 - 43.66     1.08 - 34.68     3540    0         0
-lane1_north            77.14 - 102.98   86.64 - 170.64   6762    0         0
-lane1_south            68.74 - 102.98   1.08 - 34.68     3540    0         0
-lane2_north            136.42 - 162.26  86.64 - 170.64   6762    0         0
-lane2_south            128.06 - 162.26  1.08 - 34.68     3540    0         0
-lane3_north            195.70 - 221.50  86.64 - 170.64   6762    0         0
-lane3_south            187.34 - 221.50  1.08 - 34.68     3540    0         0
-lane3_south_east_edge  238.22 - 273.19  1.08 - 43.08     4514    0         0
+east                   230.68 - 248.76  84.48 - 168.48   4588    0         0
+lane0_north            17.81 - 41.78    84.48 - 168.48   6216    0         0
+lane0_south            9.46 - 41.78     1.08 - 34.68     3304    0         0
+lane1_north            75.22 - 99.18    84.48 - 168.48   6216    0         0
+lane1_south            66.86 - 99.19    1.08 - 34.68     3363    0         0
+lane2_north            132.62 - 156.59  84.48 - 168.48   6216    0         0
+lane2_south            124.27 - 156.60  1.08 - 34.68     3363    0         0
+lane3_north            190.03 - 213.96  84.48 - 168.48   6216    0         0
+lane3_south            181.68 - 213.96  1.08 - 34.68     3304    0         0
+lane3_south_east_edge  230.68 - 265.52  1.08 - 43.08     4514    0         0
 =====================  ===============  ===============  ======  ========  =======

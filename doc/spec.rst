@@ -460,11 +460,11 @@ clock tree                  698         1,567
 setup repair                2,408       1,253
 hold repair                 869         1,595
 port buffers and slew       330         299
-placed cells                73,320      61,375
+placed cells                73,320      61,496
 ==========================  ==========  ==========
 
 The project's own cell check holds the placed cells to the figure of the
-latest release with 5% margin: 61,400 for release 1.1 (61,375 in run r5).
+latest release with 5% margin: 61,500 for release 1.1 (61,496 in run r5).
 
 4. Floorplan
 ============
@@ -514,6 +514,26 @@ middle band      loader at the west end, packer and stream registers at the
                  east end, each lane's modeler and coders where its channels
                  meet the band
 ===============  =============================================================
+
+The channels between the macros of release 1.1 are given in the table, from
+the project's channel check on run r5. Each lane's north channel lies between
+its two coefficient buffers, and its south channel between its flag array and
+segment buffer.
+
+=====================  ===============  ===============  ==========
+Channel                x (um)           y (um)           Width (um)
+=====================  ===============  ===============  ==========
+lane0_north            17.81 - 41.78    84.48 - 168.48   23.97
+lane1_north            75.22 - 99.18    84.48 - 168.48   23.96
+lane2_north            132.62 - 156.59  84.48 - 168.48   23.97
+lane3_north            190.03 - 213.96  84.48 - 168.48   23.93
+lane0_south            9.46 - 41.78     1.08 - 34.68     32.32
+lane1_south            66.86 - 99.19    1.08 - 34.68     32.33
+lane2_south            124.27 - 156.60  1.08 - 34.68     32.33
+lane3_south            181.68 - 213.96  1.08 - 34.68     32.28
+east                   230.68 - 248.76  84.48 - 168.48   18.08
+lane3_south_east_edge  230.68 - 265.52  1.08 - 43.08     34.84
+=====================  ===============  ===============  ==========
 
 Macros abut the core edges and each other, so no row beside a macro is
 narrower than the 14 um that a tap needs. Every macro has all its pins on one
@@ -980,10 +1000,10 @@ included
 
 The layout adds more clock tree, because each gate drives a subtree of its
 own, and more hold buffers, because registers behind different gates see
-more skew. Run r5 placed 61,375 cells, with 1,567 of clock tree, 1,595 hold
+more skew. Run r5 placed 61,496 cells, with 1,567 of clock tree, 1,595 hold
 buffers, 1,253 setup buffers and 601 of the ``scan_en`` trees, against 698,
 869, 2,408 and 519 in run r4 (section 3.6). The project's goal is 62,500
-placed cells, and its own cell check holds the layout to 61,400 with 5%
+placed cells, and its own cell check holds the layout to 61,500 with 5%
 margin.
 
 Power falls in three groups. The memory gates save about 41.5 mW of the macro
@@ -995,6 +1015,11 @@ clock group, and the gates and their subtrees add to it, so the clock group is
 taken as unchanged. The expected power is therefore about
 118.4 - 41.5 - 5.8 = 71 mW, and the project's goal is 80 mW, which leaves room
 for the enables' share and for the macro views' estimate.
+
+The sign-off power check of run r5 gives 65.6 mW on the workload: 51.8 mW of
+macros, 5.5 mW sequential, 5.9 mW clock and 2.5 mW combinational. The
+sequential group fell by 9.3 mW rather than 5.8 mW, because the gated
+registers' enables are open in fewer cycles than one in two.
 
 8.6 Hazards
 -----------
