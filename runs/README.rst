@@ -31,6 +31,9 @@ eco1-a  87a35b6  ECO, sign-off       +100   0      +9     0         0      73,42
 eco1    53682de  ECO, sign-off       +100   0      +9     0         0      73,423     27,357 (59.7%)
 rel1    96567dd  release sign-off    +100   0      +7     0         0      73,320     27,346 (59.7%)
 rel1    96567dd  release, ECO        +100   0      +9     0         0      73,423     27,357 (59.7%)
+s2      b1ba77e  synthesis           -110   n/a    n/a    n/a       n/a    56,240     24,454
+r5      fa423e7  whole sign-off      +105   0      +3     0         0      61,496     26,298 (59.8%)
+eco2    bee5131  ECO, sign-off       +105   0      +4     0         0      61,590     26,308 (59.8%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -53,3 +56,9 @@ registers; it is kept for its cell count only.
   run from a clean checkout (eco1) gave SIGNOFF PASS.
 * ``rel1.rst``: the sign-off command's release bars on both revisions,
   from a clean clone of the release commit; SIGNOFF PASS on both.
+* ``r5.rst``: release 1.1, data registers without reset behind clock gates
+  and memories clocked only on an access; SIGNOFF PASS on the base
+  revision, recorded in ``signoff.csv``. Row s2 is the synthesis of its RTL
+  (b1ba77e is the last commit of its RTL).
+* ``eco2.rst``: the functional ECO SLICE_CAUSAL brought onto run r5;
+  SIGNOFF PASS on the ECO revision.
