@@ -34,6 +34,8 @@ rel1    96567dd  release, ECO        +100   0      +9     0         0      73,42
 s2      b1ba77e  synthesis           -110   n/a    n/a    n/a       n/a    56,240     24,454
 r5      fa423e7  whole sign-off      +105   0      +3     0         0      61,496     26,298 (59.8%)
 eco2    bee5131  ECO, sign-off       +105   0      +4     0         0      61,590     26,308 (59.8%)
+rel2    a0bebe4  release sign-off    +105   0      +3     0         0      61,496     26,298 (59.8%)
+rel2    a0bebe4  release, ECO        +105   0      +4     0         0      61,590     26,308 (59.8%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -62,3 +64,5 @@ registers; it is kept for its cell count only.
   (b1ba77e is the last commit of its RTL).
 * ``eco2.rst``: the functional ECO SLICE_CAUSAL brought onto run r5;
   SIGNOFF PASS on the ECO revision.
+* ``rel2.rst``: the release bars on both revisions of release 1.1, from the
+  clean clone of r5 and eco2 at the release commit; SIGNOFF PASS on both.
