@@ -419,7 +419,8 @@ takes the AO32 and most of the inverters away.
 
 The table gives the cells, registers and clock gates of each unit in the
 whole block, before and after, from a synthesis that keeps every module and
-optimizes logic across their borders (``make unit-table``). Its cells sum to
+optimizes logic across their borders (``make unit-table`` on the RTL of runs
+r4 and s2). Its cells sum to
 slightly less than those of the flat synthesis, and macros are not counted.
 
 ==========================  ===============  ===============  ======  =====
