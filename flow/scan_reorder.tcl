@@ -127,13 +127,15 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   }
 }
 
-# Buffers that fed a scan input before and now drive nothing
+# Buffers that fed a scan input before and now drive nothing. Spare
+# buffers are dont_touch and drive nothing by design.
 set removed 1
 set unloaded 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    if {[$inst isDoNotTouch]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
     odb::dbInst_destroy $inst
