@@ -1088,3 +1088,108 @@ Each hazard of the change is listed with the test or run that shows it.
        and the macro's are taken off.
      - Sign-off gating checks; the worst memory gate enable in the run
        record.
+
+9. Spare cells
+==============
+
+9.1 Purpose
+-----------
+
+Once the base layers of the payload ASIC are taped out, a change that needs
+a new cell costs a full mask set. From release 1.2 the block carries spare
+cells, placed and tied off in the base layers, so that a late fix can be
+wired in metal alone. The spares are planned from general rules, before any
+fix that will use them is known.
+
+9.2 Mix
+-------
+
+The spares stand in islands of 24 cells, every island with the same mix.
+The mix follows from what the SLICE_CAUSAL change took (section 7: five
+flip-flops, and 85 gates, most of them a two-input AND of a flag with a
+control bit) and from the kinds of fix that a block like this one needs: a
+control bit with its register, its reset and its transfer, a gated or
+masked enable, a two-way select, a compare or parity term, and the repair of
+a slow or a fast path. Every spare is of the LVT flavour.
+
+The cells of one island are listed in the table below.
+
+==================  =====  ==================================================
+Cell                Count  Use in a fix
+==================  =====  ==================================================
+SDFHx1              4      register of the design's scan type, for a new
+                           control bit or a pipeline stage
+INVx1               3      polarity, and the true output of a spare
+                           flip-flop, which has QN only
+NAND2x1, NOR2x1     2 + 2  enables and masks
+AND2x2, OR2x2       2 + 1  enables and masks without an inverter
+AO21x1, AO22x1      2 + 1  two-way select, a term ORed into a read path
+OA21x2              1      a masked select
+XOR2x1, XNOR2x1     1 + 1  compare and parity
+BUFx2               1      a long new wire
+HB1xp67             2      hold delay, because a metal-only fix can add no
+                           hold buffer
+TIELOx1             1      ties every input of the island
+==================  =====  ==================================================
+
+9.3 Total and cost
+------------------
+
+The layout places 25 islands, 600 cells or 1.0% of the placed cells of
+release 1.1 (61,496, run r5). Their area is 79.8 um2, 0.18% of the core.
+Their leakage is given in the run record of the base layout. A tied spare
+has no switching power, and its flip-flops are no clock sinks.
+
+9.4 Islands
+-----------
+
+Islands are created by the layout after global placement
+(``flow/spares.tcl``), by these rules:
+
+1. The core is divided into windows of 32 um. Each window that holds at
+   least a quarter as many cells as the fullest window gets an island at the
+   centre of its cells.
+2. A unit with few cells (the register block, the loader and the packer)
+   gets an island at the centre of its registers if no island lies within
+   16 um of it.
+3. Islands are added at the register farthest from every island until each
+   register has an island, and so four spare flip-flops, within 45 um
+   (Manhattan distance).
+4. No island point lies within 6 um of a macro, which keeps islands out of
+   the macro halos and the pin access of the SRAMs, nor between two macros
+   that both stand within 12 um of it, which keeps them out of the
+   channels, whose global-route cells are fully used (section 4.2).
+5. Each island goes to the least crowded place within 8 um of its point,
+   measured by the cell area that global placement put under an island's
+   box. Detailed placement then legalizes the islands with the other
+   cells.
+
+The 45 um reach is set by wire delay. A fix that routes a path through a
+spare adds up to twice the distance in wire. At SS, a 1x gate driving
+90 um of wire on M2 and M3 takes about 60 ps by the layout's wire model,
+which the base's worst setup slack of +104.8 ps at 1.111 ns (run r5) can
+carry.
+
+9.5 Ties, dont_touch and clocks
+-------------------------------
+
+Every input of a spare is tied low by its island's TIELOx1, the flip-flops'
+CLK, D, SI and SE too. Outputs are left open. The gates, the tie cells and
+the tie nets are dont_touch, so that repair neither sizes nor removes them.
+The flip-flops are left free, because the tree builder stops on a dont_touch
+flip-flop; with a tied clock they are not sinks of the tree, so they take no
+clock power and move no leaf.
+
+A spare flip-flop's clock stays tied until a fix uses it. The fix then
+connects CLK to the leaf net of the gate that clocks its bank, so that the
+new register shares its neighbours' clock arrival, and SE and SI to the
+scan enable and to the chain beside it. Until then the spares are in no
+scan chain and are not seen by the scan flush.
+
+9.6 Checks
+----------
+
+``make check-spares`` reads the routed DEF and checks the mix and the ties
+of every island, the dont_touch markings held in the layout, the reach of
+rule 3, and rule 4 against the macros. It fails on a copy with one spare
+moved into a macro halo and on one with a spare input left open.

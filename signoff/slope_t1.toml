@@ -23,6 +23,11 @@ max    = 62500
 figure = "power_mw"
 max    = 80.0
 
+# The die of release 1.1 holds the spares too (specification, section 9.4)
+[[goal]]
+figure = "die_area_um2"
+max    = 45205
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
