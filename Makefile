@@ -60,6 +60,7 @@ include tools/scan.mk
 include tools/views.mk
 include eco/eco.mk
 include tools/eco.mk
+include eco/metal_eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -147,7 +147,11 @@ Offset   Name         Type  Reset          Fields
 0x000    ID           RO    0x534C5431     block identifier
 0x004    CTRL         RW    0x00000003     [0] ENABLE, [1] BYPASS,
                                            [2] SLICE_CAUSAL (see below),
-                                           [31:3] reserved, read 0
+                                           [3] reserved, read 0,
+                                           [NUM_LANES+3:4] LANE_FENCE
+                                           (see below),
+                                           [31:NUM_LANES+4] reserved,
+                                           read 0
 0x008    STATUS       RO                   [0] CFG_BUSY, [1] CFG_LOADED,
                                            [12:8] LANE_BUSY
 0x00C    BLOCKS_IN    RO    0              headers accepted, modulo 2^16
@@ -163,6 +167,36 @@ written, and it is sampled at each header beat like BYPASS. A block coded
 with it set treats the next slice as insignificant (specification, section
 2.5) and carries 1 in bit 13 of its BLOCK record. In the base revision the bit
 is reserved: writes are ignored and it reads 0.
+
+CTRL bits ``NUM_LANES+3`` to 4, LANE_FENCE, exist in the metal-only ECO
+revision only (``slope_t1_metal_eco``, which also has SLICE_CAUSAL). Bit
+``4 + i`` fences lane ``i``. The field resets to 0 on an APB reset, is
+written from ``pwdata[NUM_LANES+3:4]`` when ``pstrb[0]`` is 1, and reads back
+as written. It reaches the core by the configuration transfer with the other
+CTRL bits (section 3). In the other revisions these bits are reserved:
+writes are ignored and they read 0. Software that writes CTRL with its
+reserved bits at 0 keeps every lane in service in every revision.
+
+The loader offers a fenced lane no new block: at each header it takes the
+first lane, from the one after the lane it claimed last, that is both free
+and not fenced. A block already claimed by a fenced lane, being loaded into
+it or being coded in it completes there, and its records are sent as
+before. A lane whose bit returns to 0 rejoins the round robin at the next
+header. LANE_BUSY shows a fenced lane's state as for any other lane, so
+software sees when a fenced lane has drained.
+
+While every lane is fenced, or every lane that is not fenced is busy, the
+loader takes no header beat: the header waits in the loader's two-beat
+input buffer, ``coef_ready`` falls once that buffer is full, and no beat is
+lost. Once a lane is unfenced and free, the waiting header is taken and
+the stream goes on. A fence takes effect for the headers that the loader
+takes after the transfer has arrived, as for BYPASS: a header accepted at
+the port after a read of STATUS has returned CFG_BUSY at 0 with the new
+value never goes to a lane fenced by it.
+
+With one lane fenced, three lanes carry the stream; the throughput with
+each single lane fenced is measured by the fence bench and given in the
+README.
 
 CTRL takes effect in the core through a transfer (section 3). CFG_BUSY is 1
 while a transfer is in flight. CFG_LOADED is 1 once the core holds a
@@ -210,8 +244,8 @@ registers as they are. After its release the core requests a reload of the
 configuration and holds ``coef_ready`` low until the transfer has arrived,
 then expects a header beat.
 
-An APB reset alone returns CTRL to its reset value and sends that value to the
-core by a transfer after the release. Blocks in flight keep the configuration
+An APB reset alone returns CTRL to its reset value, LANE_FENCE included, and
+sends that value to the core by a transfer after the release. Blocks in flight keep the configuration
 they were sampled with. While ``presetn`` is low, ``pready`` is low.
 
 In test mode (``test_mode`` high) both synchronizers are bypassed and the
