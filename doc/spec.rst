@@ -1138,7 +1138,9 @@ TIELOx1             1      ties every input of the island
 The layout places 25 islands, 600 cells or 1.0% of the placed cells of
 release 1.1 (61,496, run r5). Their area is 79.8 um2, 0.18% of the core.
 Their leakage is given in the run record of the base layout. A tied spare
-has no switching power, and its flip-flops are no clock sinks.
+gate has no switching power. The 100 spare flip-flops are sinks of the
+``clk`` tree (section 9.5), so each takes the clock-pin power of one
+register of the free-running clock while its data stays tied.
 
 9.4 Islands
 -----------
@@ -1174,17 +1176,23 @@ carry.
 -------------------------------
 
 Every input of a spare is tied low by its island's TIELOx1, the flip-flops'
-CLK, D, SI and SE too. Outputs are left open. The gates, the tie cells and
-the tie nets are dont_touch, so that repair neither sizes nor removes them.
-The flip-flops are left free, because the tree builder stops on a dont_touch
-flip-flop; with a tied clock they are not sinks of the tree, so they take no
-clock power and move no leaf.
+D, SI and SE too. Outputs are left open. The gates, the tie cells and the
+tie nets are dont_touch, so that repair neither sizes nor removes them.
 
-A spare flip-flop's clock stays tied until a fix uses it. The fix then
-connects CLK to the leaf net of the gate that clocks its bank, so that the
-new register shares its neighbours' clock arrival, and SE and SI to the
-scan enable and to the chain beside it. Until then the spares are in no
-scan chain and are not seen by the scan flush.
+A spare flip-flop's CLK joins the ``clk`` net before the tree is built, and
+the tree builder balances it with the other sinks. A tied clock pin was
+tried first and rejected: sign-off wants every register clocked in every
+mode, and a register pin on a tie net is an undriven clock. The cost is the
+clock-pin power of 100 registers and one more sink on a leaf near each
+island. The flip-flops are left free of dont_touch, because the tree builder
+stops on a dont_touch flip-flop.
+
+A fix that uses a spare flip-flop moves its CLK from its ``clk`` leaf to the
+leaf net of the gate that clocks its bank, so that the new register shares
+its neighbours' clock arrival, and connects SE and SI to the scan enable and
+to the chain beside it. Until then the spares are in no scan chain and are
+not seen by the scan flush; the floorplan check counts them apart from the
+design's scan flip-flops.
 
 9.6 Checks
 ----------

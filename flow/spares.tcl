@@ -5,12 +5,14 @@
 # is, on a grid of SPARE_PITCH um, each at the centre of the cells of its
 # window, plus one at the centre of the registers of each small unit that no
 # grid island reaches. No island lies within SPARE_MACRO_GAP um of a macro
-# or in a channel between two macros. Every input of a spare, the flip-flops'
-# clock, data and scan pins too, is tied low by the island's TIELO cell.
-# The gates, the tie cells and the tie nets are dont_touch, so that repair
-# neither sizes nor removes them. The flip-flops stay free: the tree builder
-# stops on a dont_touch flip-flop, and a flop with a tied clock is no sink.
-# Detailed placement legalizes the islands with the other cells.
+# or in a channel between two macros. Every input of a spare is tied low by
+# the island's TIELO cell, except the flip-flops' clock pins, which join the
+# clk net: sign-off wants every register clocked in every mode, and the
+# tree then balances the spares with the other sinks. The gates, the tie
+# cells and the tie nets are dont_touch, so that repair neither sizes nor
+# removes them. The flip-flops stay free, because the tree builder stops on
+# a dont_touch flip-flop. Detailed placement legalizes the islands with the
+# other cells.
 
 set spare_block [ord::get_db_block]
 
@@ -235,6 +237,7 @@ proc spare_clearing {cells macros gap reach x y radius} {
 # One island: its cells in two rows about the centre, inputs on the tie net
 proc spare_island {block index x y mix tie_master} {
   set db [ord::get_db]
+  set clock_net [[$block findBTerm clk] getNet]
   set prefix [format "spare_%02d" $index]
   set tie_inst [odb::dbInst_create $block [$db findMaster $tie_master] "${prefix}_tielo"]
   set tie_net  [odb::dbNet_create $block "${prefix}_lo"]
@@ -250,7 +253,10 @@ proc spare_island {block index x y mix tie_master} {
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ne "SIGNAL"} continue
-        if {[$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getIoType] ne "INPUT"} continue
+        if {[$mterm getName] eq "CLK"} {
+          $iterm connect $clock_net
+        } else {
           $iterm connect $tie_net
         }
       }

@@ -370,7 +370,14 @@ def check_scan(design, failures):
             failures.append(f"scan chains differ by {100 * spread:.1f}% in length")
     elif lengths:
         failures.append("a scan chain is empty")
-    scan_flops = sum(1 for c in components.values() if c["master"].startswith("SDF"))
+    # Spare flip-flops (specification, section on spare cells) stay out of the
+    # chains until a metal-only change uses them; every other scan flip-flop
+    # must be in a chain.
+    scan_flops = sum(1 for n, c in components.items()
+                     if c["master"].startswith("SDF") and not n.startswith("spare_"))
+    spare_flops = sum(1 for n, c in components.items()
+                      if c["master"].startswith("SDF") and n.startswith("spare_"))
+    print(f"scan         {scan_flops} design scan flip-flops, {spare_flops} spare flip-flops outside the chains")
     if scan_flops != sum(lengths):
         failures.append(f"{scan_flops} scan flip-flops, {sum(lengths)} of them in chains")
 
