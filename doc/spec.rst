@@ -1201,3 +1201,124 @@ design's scan flip-flops.
 of every island, the dont_touch markings held in the layout, the reach of
 rule 3, and rule 4 against the macros. It fails on a copy with one spare
 moved into a macro halo and on one with a spare input left open.
+
+10. Metal-only ECO: LANE_FENCE
+==============================
+
+10.1 Function
+-------------
+
+The revision ``slope_t1_metal_eco`` adds LANE_FENCE, CTRL bits
+``NUM_LANES+3`` to 4 (interface specification, sections 2 and 3), so that a
+lane whose memories show errors can be taken out of service while the
+other lanes go on coding. It is built from the routed database of
+``slope_t1_eco`` and so carries SLICE_CAUSAL too. Only spare cells gain
+connections: no cell is added, moved or resized, and the fill stays as it
+is.
+
+10.2 RTL change
+---------------
+
+The change is a third patch in ``eco/``, applied after the SLICE_CAUSAL
+patches. It touches three files.
+
+===============  ============================================================
+File             Change
+===============  ============================================================
+apb_regs.sv      ``fence_q``, ``fence_hold_q`` and ``fence_shadow_q`` stand
+                 beside ``ctrl_q``, ``hold_q`` and ``shadow_q`` with the same
+                 enables and reset 0. CTRL reads return ``fence_q`` in bits
+                 ``NUM_LANES+3`` to 4. A new output ``cfg_lane_fence`` is
+                 ``fence_shadow_q``.
+slope_t1.sv      ``cfg_lane_fence`` is wired from the register block to the
+                 loader.
+coef_loader.sv   ``free_q`` takes ``load_free`` ANDed with the inverse of
+                 ``cfg_lane_fence``, so the round robin offers a fenced lane
+                 no block.
+===============  ============================================================
+
+Because ``take_header`` needs a chosen lane for a new block, a header waits
+in the loader while no lane is both free and unfenced, and the input buffer
+then stops the port.
+
+10.3 Mapping onto spares
+------------------------
+
+No tool computes a metal-only patch, so the patch is written as a list of
+spare gates (``eco/slope_t1_metal_eco_fix.py``) and mapped onto the routed
+ECO revision by ``eco/metal_map.py``:
+
+1. The nets that the fix reads (the APB reset and its inverse, the core
+   reset, the transfer's load and hold selects, the CTRL address decode,
+   the read select and ``pwrite``) are found by their function. A random
+   simulation of the routed netlist, with every mapped address among the
+   ``paddr`` words, gives each net a signature of 1,024 samples, and the net
+   whose signature equals the function, nearest to the bank that it feeds,
+   is taken.
+2. Each new register takes the nearest free spare flip-flop to the register
+   of its bank (``ctrl_q[0]``, ``hold_q[0]``, ``shadow_q[0]``), with that
+   register's clock net and scan enable. Each gate takes the nearest free
+   spare of its type.
+3. A gate that masks an existing register input (``free_q``, ``prdata_q``)
+   is put between the register's D pin and its old net.
+4. Each bank of four joins the scan chain right after the register of its
+   bank, ahead of the element that followed it.
+5. ``eco/metal_layout.tcl`` makes the connections on the routed database,
+   checks that every cell stands as before with its master and
+   orientation, destroys the wires of the touched nets only, and routes
+   them incrementally.
+
+The equivalence of the routed netlist with the resynthesized RTL is the
+proof of the mapping. The spares used and their new connections are
+listed in section 10.5.
+
+10.4 Hazards
+------------
+
+Each hazard of the change is listed with the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Hazard
+     - Handling
+     - Shown by
+   * - Hold at FF on the new scan and data paths, where no delay cell can
+       be added. The worst hold of release 1.1 is +2.9 ps, at a scan input.
+     - Each bank is stitched right after a register of its own clock net,
+       so the scan step has the skew of a pair on one leaf. Two spare
+       HB1xp67 cells in every island can be wired into a path that misses.
+     - Sign-off slack at FF in both modes; the slack of every pin that
+       gained a connection in the run record.
+   * - The shadow-to-loader path at 1.111 ns runs over metal from spares
+       that may be far away.
+     - The shadow flip-flops and the mask gates are the nearest spares to
+       ``shadow_q[0]`` and to each ``free_q``.
+     - Sign-off setup at SS; the slack of each mask gate in the run record.
+   * - A spare flip-flop on a gated clock net adds load and wire to that
+       leaf, and skew against its bank, and could shift the macros' useful
+       skew.
+     - New flip-flops join only the two APB gates' nets and one ``pclk``
+       leaf, none of which clocks a macro.
+     - The clock check's skew and macro offsets on the final layout; hold
+       and setup at the touched registers.
+   * - Congestion: every channel already has a global-route cell at full
+       use in release 1.1.
+     - No island stands in a channel (section 9.4), and only the touched
+       nets are routed again.
+     - The per-channel overflow and SRAM pin check on the final layout.
+   * - Existing software writes CTRL with the reserved bits at 0.
+     - LANE_FENCE resets to 0, and 0 leaves a lane in service.
+     - The locked testbench, unchanged, on all three revisions.
+   * - The fence changes mode mid-load, mid-code, with every lane fenced,
+       and across both resets; three lanes must carry the peak.
+     - A fenced lane finishes its block; the header waits while no lane is
+       free and unfenced; a core reset clears the shadow, and the reload
+       brings the fence back before ``coef_ready`` rises.
+     - The fence testbench (``tests/fence``), with its throughput figures
+       for each single fence.
+   * - A net found by signature carries another function on inputs that
+       the samples missed.
+     - The samples cover every mapped address.
+     - Equivalence of the routed netlist with the resynthesized RTL.

@@ -50,3 +50,30 @@ metal-synth: $(METAL_NETLIST)
 
 clean-metal:
 	rm -rf $(METAL_BUILD)
+
+# ----------------------------------------------------------------------------
+# Mapping onto spare cells
+# ----------------------------------------------------------------------------
+# The start is the routed ECO revision. Its nets are found by function, so
+# the map is made again whenever that layout changes.
+METAL_START_RESULTS ?= $(ECO_RESULTS)
+METAL_MAP_DIR        = $(METAL_BUILD)/map
+METAL_FLOW           = $(METAL_BUILD)/flow
+METAL_RESULTS        = $(METAL_FLOW)/results/asap7/$(DESIGN)/metal_eco
+METAL_PATCH          = $(METAL_MAP_DIR)/patch.tcl
+METAL_FIX            = eco/slope_t1_metal_eco_fix.py
+METAL_START_STAMP    = $(METAL_BUILD)/start.md5
+
+$(METAL_START_STAMP): FORCE
+	@mkdir -p $(METAL_BUILD)
+	@cd $(METAL_START_RESULTS) && md5sum 6_final.odb 6_final.v 6_final.def > $(abspath $@).new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_PATCH): $(METAL_START_STAMP) $(METAL_FIX) eco/metal_map.py
+	@mkdir -p $(METAL_MAP_DIR)
+	python3 eco/metal_map.py --netlist $(METAL_START_RESULTS)/6_final.v --def $(METAL_START_RESULTS)/6_final.def \
+	  --fix $(METAL_FIX) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) \
+	  --patch $@ --report $(METAL_MAP_DIR)/map.txt
+
+.PHONY: metal-map
+metal-map: $(METAL_PATCH)

@@ -1,0 +1,175 @@
+# ============================================================================
+# slope_t1_metal_eco_fix.py : LANE_FENCE as spare cell connections
+# ============================================================================
+# Read by metal_map.py. Nets of the routed ECO revision are found by their
+# function in a random simulation, never by name, and the mapped netlist is
+# proved equivalent to the resynthesized RTL afterwards.
+
+import random
+
+LANES = 4
+
+# Every mapped register address, then random words
+STIMULUS = {"paddr": [0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018]
+                     + [random.Random(7).getrandbits(12) for _ in range(9)]}
+
+
+def build(patch):
+    simulation = patch.simulation
+    values = simulation.values
+    instances = patch.instances
+    MASK = patch.mask
+
+    def pin_net(instance, pin):
+        return instances[instance][1][pin]
+
+    def register(name):
+        return simulation.register(name)
+
+    def state(name):
+        return ~values[pin_net(register(name), "QN")] & MASK
+
+    def port(name):
+        return values[name]
+
+    # ------------------------------------------------------------------------
+    # Functions of the anchors
+    # ------------------------------------------------------------------------
+    test_mode = port("test_mode")
+    prst = (test_mode & ~port("presetn") | ~test_mode & state("u_apb_reset.stage3")) & MASK
+    prst_port = (test_mode & ~port("presetn") | ~test_mode & state("u_apb_reset.stage2")) & MASK
+    rst = (test_mode & ~port("rst_n") | ~test_mode & state("u_core_reset.stage3")) & MASK
+    busy = state("u_regs.request_toggle_q") ^ state("u_regs.u_sync_acknowledge.stage2")
+    transfer_start = state("u_regs.pending_q") & ~busy & MASK
+    access_start = port("psel") & ~state("u_regs.pready_q") & MASK
+    ctrl_decode = MASK
+    for bit in range(12):
+        address_bit = port(f"paddr[{bit}]")
+        ctrl_decode &= address_bit if bit == 2 else ~address_bit
+    ctrl_decode &= MASK
+
+    ctrl_0 = register("u_regs.ctrl_q[0]")
+    hold_0 = register("u_regs.hold_q[0]")
+    shadow_0 = register("u_regs.shadow_q[0]")
+    near_ctrl = patch.where(ctrl_0)
+    near_hold = patch.where(hold_0)
+    near_shadow = patch.where(shadow_0)
+
+    not_prst = patch.anchor("~prst", prst, near_ctrl, polarity=False)
+    hold_keep = patch.anchor("~start&~prst", ~transfer_start & ~prst & MASK, near_hold)
+    start_or_prst = patch.anchor("start|prst", transfer_start | prst, near_hold)
+    read_start = patch.anchor("access&~prst_port", access_start & ~prst_port & MASK, near_ctrl)
+    decode = patch.anchor("paddr==CTRL", ctrl_decode, near_ctrl)
+    write = patch.anchor("pwrite", port("pwrite"), near_ctrl)
+    core_reset = patch.anchor("rst", rst, near_shadow)
+
+    # ------------------------------------------------------------------------
+    # Register banks
+    # ------------------------------------------------------------------------
+    ctrl_flops = [patch.take("sdfh", near_ctrl, f"fence_q[{lane}]") for lane in range(LANES)]
+    hold_flops = [patch.take("sdfh", near_hold, f"fence_hold_q[{lane}]") for lane in range(LANES)]
+    shadow_flops = [patch.take("sdfh", near_shadow, f"fence_shadow_q[{lane}]") for lane in range(LANES)]
+
+    for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0), (shadow_flops, shadow_0)):
+        for flop in flops:
+            patch.connect(flop, "CLK", pin_net(analog, "CLK"))
+            patch.connect(flop, "SE", pin_net(analog, "SE"))
+
+    # Outputs of the flip-flops, and their true values
+    ctrl_not = []
+    hold_not = []
+    shadow_not = []
+    for lane in range(LANES):
+        for flops, nets, name in ((ctrl_flops, ctrl_not, "fence_qn"), (hold_flops, hold_not, "fence_hold_qn"),
+                                  (shadow_flops, shadow_not, "fence_shadow_qn")):
+            net = patch.new_net(f"{name}_{lane}")
+            patch.connect(flops[lane], "QN", net)
+            nets.append(net)
+    ctrl_true = []
+    hold_true = []
+    for lane in range(LANES):
+        for source, nets, flop, name in ((ctrl_not, ctrl_true, ctrl_flops[lane], "fence_q"),
+                                         (hold_not, hold_true, hold_flops[lane], "fence_hold_q")):
+            gate = patch.take("inv", patch.where(flop), f"{name}[{lane}] true output")
+            net = patch.new_net(f"{name}_{lane}")
+            patch.connect(gate, "A", source[lane])
+            patch.connect(gate, "Y", net)
+            nets.append(net)
+
+    # CTRL: pwdata[4 + lane] unless prst, on the CTRL gate's clock
+    for lane in range(LANES):
+        gate = patch.take("and2", near_ctrl, f"fence_q[{lane}] data")
+        net = patch.new_net(f"fence_d_{lane}")
+        patch.connect(gate, "A", f"pwdata[{4 + lane}]")
+        patch.connect(gate, "B", not_prst)
+        patch.connect(gate, "Y", net)
+        patch.connect(ctrl_flops[lane], "D", net)
+
+    # Transfer source: CTRL at transfer_start, else held, 0 under prst
+    start_gate = patch.take("and2", near_hold, "start&~prst")
+    start_net = patch.new_net("hold_load")
+    patch.connect(start_gate, "A", start_or_prst)
+    patch.connect(start_gate, "B", not_prst)
+    patch.connect(start_gate, "Y", start_net)
+    for lane in range(LANES):
+        gate = patch.take("ao22", patch.where(hold_flops[lane]), f"fence_hold_q[{lane}] data")
+        net = patch.new_net(f"fence_hold_d_{lane}")
+        patch.connect(gate, "A1", start_net)
+        patch.connect(gate, "A2", ctrl_true[lane])
+        patch.connect(gate, "B1", hold_keep)
+        patch.connect(gate, "B2", hold_true[lane])
+        patch.connect(gate, "Y", net)
+        patch.connect(hold_flops[lane], "D", net)
+
+    # Shadow: the held value unless rst, on the shadow gate's clock
+    for lane in range(LANES):
+        gate = patch.take("nor2", patch.where(shadow_flops[lane]), f"fence_shadow_q[{lane}] data")
+        net = patch.new_net(f"fence_shadow_d_{lane}")
+        patch.connect(gate, "A", core_reset)
+        patch.connect(gate, "B", hold_not[lane])
+        patch.connect(gate, "Y", net)
+        patch.connect(shadow_flops[lane], "D", net)
+
+    # ------------------------------------------------------------------------
+    # Loader: a fenced lane is never free
+    # ------------------------------------------------------------------------
+    for lane in range(LANES):
+        free = register(f"u_loader.free_q[{lane}]")
+        old = pin_net(free, "D")
+        gate = patch.take("and2", patch.where(free), f"free_q[{lane}] fence mask")
+        net = patch.new_net(f"free_d_{lane}")
+        patch.connect(gate, "A", old)
+        patch.connect(gate, "B", shadow_not[lane])
+        patch.connect(gate, "Y", net)
+        patch.connect(free, "D", net)
+
+    # ------------------------------------------------------------------------
+    # Read-back: CTRL reads give LANE_FENCE in bits 4 and up
+    # ------------------------------------------------------------------------
+    read_gate = patch.take("nand2", near_ctrl, "CTRL read select")
+    read_not = patch.new_net("ctrl_read_n")
+    patch.connect(read_gate, "A", read_start)
+    patch.connect(read_gate, "B", decode)
+    patch.connect(read_gate, "Y", read_not)
+    select_gate = patch.take("nor2", near_ctrl, "CTRL read, no write")
+    select = patch.new_net("ctrl_read")
+    patch.connect(select_gate, "A", read_not)
+    patch.connect(select_gate, "B", write)
+    patch.connect(select_gate, "Y", select)
+    for lane in range(LANES):
+        data = register(f"u_regs.prdata_q[{4 + lane}]")
+        old = pin_net(data, "D")
+        gate = patch.take("ao21", patch.where(data), f"prdata_q[{4 + lane}] fence term")
+        net = patch.new_net(f"prdata_d_{4 + lane}")
+        patch.connect(gate, "A1", select)
+        patch.connect(gate, "A2", ctrl_true[lane])
+        patch.connect(gate, "B", old)
+        patch.connect(gate, "Y", net)
+        patch.connect(data, "D", net)
+
+    # ------------------------------------------------------------------------
+    # Scan: each bank joins the chain after its analog register
+    # ------------------------------------------------------------------------
+    for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0), (shadow_flops, shadow_0)):
+        patch.stitch(analog, flops)
+
