@@ -61,6 +61,7 @@ include tools/views.mk
 include eco/eco.mk
 include tools/eco.mk
 include eco/metal_eco.mk
+include tools/metal_eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
