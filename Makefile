@@ -62,6 +62,7 @@ include eco/eco.mk
 include tools/eco.mk
 include eco/metal_eco.mk
 include tools/metal_eco.mk
+include tools/spares.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -132,7 +133,7 @@ early: place
 ci-flow: synth check-floorplan test-check-floorplan early
 
 .PHONY: ci model-test bench
-ci: model-test bench bench-eco xcheck ci-flow equiv-place
+ci: model-test bench bench-eco xcheck ci-flow equiv-place test-check-spares test-compare-wiring
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -192,6 +193,71 @@ test-check-cells:
 	@if python3 scripts/check_cells.py $(FLOW_BUILD)/cut.def --plan $(PLANNED_CELLS) > /dev/null; then \
 	   echo "check_cells.py passed a cut DEF"; exit 1; fi
 	@echo "check_cells.py rejects the mission's estimate and a cut DEF"
+
+# ----------------------------------------------------------------------------
+# Spare cells and the metal-only rule
+# ----------------------------------------------------------------------------
+# Islands, ties, reach and macro clearance of the spares (specification,
+# section 9.6), with the dont_touch flags read from the routed database.
+KIT_LEF    = $(FLOW_HOME)/platforms/asap7/lef
+TECH_LEF   = $(KIT_LEF)/asap7_tech_1x_201209.lef
+MACRO_LEFS = $(addprefix $(KIT_LEF)/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+SPARE_LEFS = $(wildcard $(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(MACRO_LEFS)
+SPARE_DEF ?= $(RESULTS)/6_final.def
+
+.PHONY: check-spares check-spares-metal test-check-spares compare-wiring test-compare-wiring cut-cases
+check-spares: $(SPARE_FLAGS)
+	python3 scripts/check_spares.py $(SPARE_DEF) --lef $(SPARE_LEFS) --dont-touch $(SPARE_FLAGS)
+
+# The spares that the LANE_FENCE fix uses are listed with their new nets.
+check-spares-metal: $(METAL_SPARE_FLAGS)
+	python3 scripts/check_spares.py $(METAL_RESULTS)/6_final.def --lef $(SPARE_LEFS) \
+	  --dont-touch $(METAL_SPARE_FLAGS) --used $(METAL_MAP_DIR)/map.txt
+
+# The good island must pass, and each bad copy must fail on its own fault
+# alone.
+SPARE_CASES := tests/cases/spares
+test-check-spares:
+	@mkdir -p $(SPARE_DIR)
+	@python3 scripts/check_spares.py $(SPARE_CASES)_good.def --lef $(SPARE_LEFS) > $(SPARE_DIR)/good.log \
+	  || { cat $(SPARE_DIR)/good.log; echo "check_spares.py failed $(SPARE_CASES)_good.def"; exit 1; }
+	@for case in "halo_bad:spare_10_nand2_0 is .* inside the 6 um halo" "open_bad:spare_10_nand2_0/B is open"; do \
+	   name=$${case%%:*}; message=$${case#*:}; log=$(SPARE_DIR)/$$name.log; \
+	   if python3 scripts/check_spares.py $(SPARE_CASES)_$$name.def --lef $(SPARE_LEFS) > $$log; then \
+	     echo "check_spares.py passed $(SPARE_CASES)_$$name.def"; exit 1; fi; \
+	   grep "^FAIL" $$log; \
+	   grep -q "^FAIL: $$message" $$log && grep -q "^spares: failures 1$$" $$log \
+	     || { echo "check_spares.py missed: $$message"; exit 1; }; done
+	@echo "check_spares.py rejects a spare in a macro halo and an open spare input"
+
+# The metal-only revision against its start, the routed ECO revision
+START_DEF ?= $(METAL_START_RESULTS)/6_final.def
+FINAL_DEF ?= $(METAL_RESULTS)/6_final.def
+compare-wiring:
+	python3 scripts/compare_wiring.py $(START_DEF) $(FINAL_DEF) --tech-lef $(TECH_LEF)
+
+# A change on M2 to M7 with new connections passes. A shifted power stripe,
+# an M8 wire and a moved cell must each fail.
+WIRING_CASES := tests/cases/wiring
+WIRING_DIR    = build/wiring
+test-compare-wiring:
+	@mkdir -p $(WIRING_DIR)
+	@python3 scripts/compare_wiring.py $(WIRING_CASES)_start.def $(WIRING_CASES)_metal.def --tech-lef $(TECH_LEF) \
+	  > $(WIRING_DIR)/metal.log || { cat $(WIRING_DIR)/metal.log; echo "compare_wiring.py failed the M3 change"; exit 1; }
+	@grep -q "^wiring: layers that differ: M3$$" $(WIRING_DIR)/metal.log
+	@for case in "power_bad:special nets (power grid) differ on M5" "m8_bad:shapes differ on M8" \
+	             "moved_bad:components differ: 1 changed"; do \
+	   name=$${case%%:*}; message=$${case#*:}; log=$(WIRING_DIR)/$$name.log; \
+	   if python3 scripts/compare_wiring.py $(WIRING_CASES)_start.def $(WIRING_CASES)_$$name.def \
+	        --tech-lef $(TECH_LEF) > $$log; then \
+	     echo "compare_wiring.py passed $(WIRING_CASES)_$$name.def"; exit 1; fi; \
+	   grep "^FAIL" $$log; \
+	   grep -q "^FAIL: $$message" $$log || { echo "compare_wiring.py missed: $$message"; exit 1; }; done
+	@echo "compare_wiring.py passes an M3 change and rejects power grid, M8 and placement changes"
+
+# The cases above are cut from a routed layout and kept. This cuts them again.
+cut-cases:
+	python3 tests/cases/cut_cases.py $(RESULTS)/6_final.def --lef $(MACRO_LEFS)
 
 # ----------------------------------------------------------------------------
 # Pictures

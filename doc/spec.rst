@@ -1197,10 +1197,39 @@ design's scan flip-flops.
 9.6 Checks
 ----------
 
-``make check-spares`` reads the routed DEF and checks the mix and the ties
-of every island, the dont_touch markings held in the layout, the reach of
-rule 3, and rule 4 against the macros. It fails on a copy with one spare
-moved into a macro halo and on one with a spare input left open.
+``make check-spares`` reads the routed DEF and the dont_touch flags that
+the router lists from the routed database. An island is the set of cells
+named ``spare_NN_*``. The check fails on any of the conditions in the table
+below.
+
+================  ============================================================
+Check             Fails when
+================  ============================================================
+Mix               an island differs from the table of section 9.2 in a master
+                  or a count
+Ties              a spare input other than CLK is not on the island's net
+                  ``spare_NN_lo``, a spare output is connected, or a cell
+                  outside the island is on that net
+Clock             a spare flip-flop's CLK is not driven from ``clk`` through
+                  buffers and inverters alone
+dont_touch        a spare gate, a tie cell or a tie net is not dont_touch, or
+                  a spare flip-flop is
+Reach (rule 3)    the centre of a register lies more than 45 um (Manhattan)
+                  from the centre of the cells of every island that holds a
+                  free spare flip-flop
+Halo (rule 4)     a spare cell lies within 6 um of a macro
+Channel (rule 4)  the centre of a spare cell has a macro within 12 um on two
+                  opposite sides
+================  ============================================================
+
+Rules 3 and 4 are measured on every cell as placed, not only on the island
+point at global placement, so they must still hold after detailed placement
+has spread and moved the islands. The check fails on a copy with one spare
+moved into a macro halo and on one with a spare input left open (``make
+test-check-spares``). ``make check-spares-metal`` checks the metal-only
+revision, in which the spares that the fix uses, as its map report lists
+them, are exempt from the tie and output rules and are printed with their
+new nets.
 
 10. Metal-only ECO: LANE_FENCE
 ==============================
@@ -1267,6 +1296,15 @@ ECO revision by ``eco/metal_map.py``:
    checks that every cell stands as before with its master and
    orientation, destroys the wires of the touched nets only, and routes
    them incrementally.
+
+``make compare-wiring`` compares the routed DEF of the revision with that
+of the ECO revision, layer by layer, and lists the wires, patches and vias
+found in only one of them. It fails if a shape differs on M8 or M9 or on a
+cut that lands on them (V7 to V9), if the power grid differs, or if a cell,
+an IO pin, the die area or the rows differ. The filler and decap cells are
+held with the other cells. A copy with one M3 wire changed and one load moved
+between nets passes, and copies with one power stripe shifted, one M8 wire
+added or one cell moved fail (``make test-compare-wiring``).
 
 The equivalence of the routed netlist with the resynthesized RTL is the
 proof of the mapping. The spares used and their new connections are
