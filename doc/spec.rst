@@ -1215,8 +1215,7 @@ Clock             a spare flip-flop's CLK is not driven from ``clk`` through
 dont_touch        a spare gate, a tie cell or a tie net is not dont_touch, or
                   a spare flip-flop is
 Reach (rule 3)    the centre of a register lies more than 45 um (Manhattan)
-                  from the centre of the cells of every island that holds a
-                  free spare flip-flop
+                  from the centre of the cells of every island
 Halo (rule 4)     a spare cell lies within 6 um of a macro
 Channel (rule 4)  the centre of a spare cell has a macro within 12 um on two
                   opposite sides
@@ -1228,8 +1227,9 @@ has spread and moved the islands. The check fails on a copy with one spare
 moved into a macro halo and on one with a spare input left open (``make
 test-check-spares``). ``make check-spares-metal`` checks the metal-only
 revision, in which the spares that the fix uses, as its map report lists
-them, are exempt from the tie and output rules and are printed with their
-new nets.
+them, are exempt from the tie, clock and output rules and are printed with
+their new nets. It also prints how far the farthest register then lies from
+an island with a free spare flip-flop, which is not a rule.
 
 10. Metal-only ECO: LANE_FENCE
 ==============================

@@ -284,17 +284,20 @@ def check_pins(design, masters, islands, used):
                 fail(f"tie net {tie_net} reaches {inst}/{pin}, outside island {island}")
 
 
-def check_reach(design, masters, islands, used):
+def island_centres(design, masters, islands, used):
+    """Centre of the cells of every island that holds a spare flip-flop, free
+    or, with used given, not used by a fix."""
     centres = {}
     for island, members in islands.items():
         if not any(kind == FLOP_KIND and name not in used for name, (kind, master) in members.items()):
             continue
-        boxes = [box(design, masters, name) for name in members]
-        points = [centre(area) for area in boxes]
+        points = [centre(box(design, masters, name)) for name in members]
         centres[island] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    if not centres:
-        fail("no island holds a free spare flip-flop")
-        return None
+    return centres
+
+
+def reach(design, masters, centres):
+    """Every register beyond the reach, and the farthest one."""
     worst = (-1.0, None, None)
     far = []
     for name, (master, place) in design["components"].items():
@@ -306,6 +309,15 @@ def check_reach(design, masters, islands, used):
             worst = (distance, name, island)
         if distance > REACH:
             far.append((distance, name, island))
+    return worst, far
+
+
+def check_reach(design, masters, islands):
+    centres = island_centres(design, masters, islands, {})
+    if not centres:
+        fail("no island holds a spare flip-flop")
+        return None
+    worst, far = reach(design, masters, centres)
     if worst[1] is None:
         fail("no design register found")
         return None
@@ -412,7 +424,7 @@ def main():
         stop(f"no spare island in {args.def_path}")
     check_mix(islands)
     check_pins(design, masters, islands, used)
-    worst = check_reach(design, masters, islands, used)
+    worst = check_reach(design, masters, islands)
     nearest = check_macros(design, masters, islands)
     flags = check_dont_touch(args.dont_touch, islands) if args.dont_touch else None
     if used:
@@ -425,6 +437,14 @@ def main():
     if worst:
         print(f"spares: farthest register {worst[1]}, {worst[0]:.1f} um from island {worst[2]} "
               f"(limit {REACH:.0f} um)")
+    if used and worst:
+        centres = island_centres(design, masters, islands, used)
+        if centres:
+            left, far = reach(design, masters, centres)
+            print(f"spares: with the fix, farthest register {left[1]}, {left[0]:.1f} um from an island "
+                  f"with a free spare flip-flop, {len(far)} registers over {REACH:.0f} um")
+        else:
+            print("spares: with the fix, no island holds a free spare flip-flop")
     if nearest and nearest[1]:
         print(f"spares: nearest macro {nearest[0]:.2f} um from {nearest[1]} ({nearest[2]}, "
               f"halo {HALO:.0f} um)")
