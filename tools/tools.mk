@@ -94,6 +94,14 @@ equiv-place: $(RESULTS)/3_place.odb
 	cd $(PLACED_EQUIV_DIR) && eqcheck --config job.yaml
 
 # ----------------------------------------------------------------------------
+# Testbench build
+# ----------------------------------------------------------------------------
+# Poppy's Verilator front end takes the options of the sign-off bench build
+# and builds in about a second. $(call BENCH_BUILD,TOP,FOLDER,FILES) leaves
+# FOLDER/VTOP, which runs from the project root.
+BENCH_BUILD = poppy verilate --binary --timing -Wno-fatal --top-module $(1) -Mdir $(2) -j 4 $(3)
+
+# ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
 # No control output may be unknown once both resets have acted. The same
