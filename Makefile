@@ -132,7 +132,7 @@ early: place
 ci-flow: synth check-floorplan test-check-floorplan early
 
 .PHONY: ci model-test bench
-ci: model-test bench bench-eco xcheck ci-flow equiv-place
+ci: model-test bench bench-eco test-fence-bench xcheck ci-flow equiv-place
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -144,6 +144,44 @@ bench:
 # The ECO revision's bench on its patched copy
 bench-eco: eco-src
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco -j 4
+
+# ----------------------------------------------------------------------------
+# Fence testbench
+# ----------------------------------------------------------------------------
+# Sign-off runs the fence testbench on the metal-only revision in its
+# coverage and mutant checks. Here its registers test must pass there and
+# fail on two bad inputs: the ECO revision, which has no LANE_FENCE, and a
+# copy of the metal-only RTL whose loader ignores the fence. Each failure
+# must be the one expected.
+FENCE_BENCH    := tests/fence/lane_fence_tb.sv
+FENCE_BAD      := tests/fence/no_fence_mask.patch
+FENCE_MODELS   := $(wildcard sim/macros/*.sv) sim/cells/ICGx2_ASAP7_75t_L.sv
+FENCE_DIR       = build/fence_bench
+FENCE_RUN       = +test=registers +period_ns=1.111
+design_files    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+.PHONY: test-fence-bench
+test-fence-bench: metal-src eco-src
+	rm -rf $(FENCE_DIR) && mkdir -p $(FENCE_DIR)/no_mask
+	cp -r $(METAL_SRC)/rtl $(FENCE_DIR)/no_mask/
+	patch -d $(FENCE_DIR)/no_mask -p1 --batch --forward --fuzz=0 -i $(abspath $(FENCE_BAD))
+	$(call BENCH_BUILD,lane_fence_tb,$(FENCE_DIR)/metal_sim,\
+	  $(call design_files,$(METAL_SRC)/design.json) $(FENCE_MODELS) $(FENCE_BENCH)) > $(FENCE_DIR)/metal_build.log 2>&1
+	$(call BENCH_BUILD,lane_fence_tb,$(FENCE_DIR)/no_mask_sim,\
+	  $(subst $(METAL_SRC)/,$(FENCE_DIR)/no_mask/,$(call design_files,$(METAL_SRC)/design.json)) \
+	  $(FENCE_MODELS) $(FENCE_BENCH)) > $(FENCE_DIR)/no_mask_build.log 2>&1
+	$(call BENCH_BUILD,lane_fence_tb,$(FENCE_DIR)/eco_sim,\
+	  $(call design_files,$(ECO_SRC)/design.json) $(FENCE_MODELS) $(FENCE_BENCH)) > $(FENCE_DIR)/eco_build.log 2>&1
+	$(FENCE_DIR)/metal_sim/Vlane_fence_tb $(FENCE_RUN) > $(FENCE_DIR)/metal.log 2>&1 \
+	  || { grep "ERROR" $(FENCE_DIR)/metal.log | head -5; exit 1; }
+	@grep -q "^BENCH PASS" $(FENCE_DIR)/metal.log
+	@if $(FENCE_DIR)/no_mask_sim/Vlane_fence_tb $(FENCE_RUN) > $(FENCE_DIR)/no_mask.log 2>&1; then \
+	   echo "the fence testbench passed a loader that ignores the fence"; exit 1; fi
+	@grep -m 1 "which was fenced for it" $(FENCE_DIR)/no_mask.log
+	@if $(FENCE_DIR)/eco_sim/Vlane_fence_tb $(FENCE_RUN) > $(FENCE_DIR)/eco.log 2>&1; then \
+	   echo "the fence testbench passed the ECO revision, which has no LANE_FENCE"; exit 1; fi
+	@grep -m 1 "CTRL with one fence bit reads" $(FENCE_DIR)/eco.log
+	@echo "fence testbench: passes on the metal-only revision, fails without the fence mask and without LANE_FENCE"
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -57,7 +57,8 @@ min    = 0.3334
 [[extra_bench]]
 top      = "lane_fence_tb"
 files    = ["tests/fence/lane_fence_tb.sv"]
-plusargs = ["+test=registers"]
+plusargs = ["+test=registers", "+test=single", "+test=loading", "+test=coding", "+test=two_lanes",
+            "+test=all_fenced", "+test=core_reset", "+test=apb_reset", "+test=transfer"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]
