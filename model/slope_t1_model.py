@@ -749,6 +749,12 @@ class _PlaneCoder:
 # Block encoder and decoder
 # ============================================================================
 
+# The model has no lanes. A block's words and record follow from its
+# coefficients, band, tag and the configuration sampled at its header, and
+# no state passes from one block to the next. The loader's lane choice, and
+# LANE_FENCE with it, sets only strm_lane and the order in which blocks
+# finish, which the testbenches check on their own.
+
 def _flatten(coefs):
     """Accept a flat raster list (256z + 16y + x) or a nested [z][y][x] list."""
     if len(coefs) == SIZE_Z:

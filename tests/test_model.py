@@ -763,3 +763,45 @@ def test_next_slice_case_probes():
             want = PROBE_CONTEXTS[kind][band] if kind in PROBE_CONTEXTS else expected[kind]
             got = (probe_effect(kind, base_views, entries), probe_effect(kind, masked_views, entries))
             assert got == want, (index, kind)
+
+
+# ============================================================================
+# Lane choice
+# ============================================================================
+
+def words_by_tag(blocks, order):
+    """Expected words of each block, the blocks coded one after another."""
+    words = {}
+    for index in order:
+        tag, band, coefs = blocks[index]
+        words[tag] = gen_cases.expected_words([encode_block(coefs, band, 1, 0, tag)])
+    return words
+
+
+def lane_blocks():
+    rng = random.Random("lanes")
+    densities = ["exponential", "sparse", "small", "mixed"] * 2
+    return [(tag, rng.randrange(4), random_block(rng, density)) for tag, density in enumerate(densities)]
+
+
+# Round robin over four lanes, and over three with lane 1 fenced, each lane
+# coding its own blocks in turn
+LANE_ORDERS = {
+    "four lanes": [index for lane in range(4) for index in range(lane, 8, 4)],
+    "lane 1 fenced": [index for lane in range(3) for index in range(lane, 8, 3)][::-1],
+}
+
+
+@pytest.mark.parametrize("lanes", sorted(LANE_ORDERS))
+def test_words_do_not_depend_on_lane_choice(lanes):
+    blocks = lane_blocks()
+    assert words_by_tag(blocks, LANE_ORDERS[lanes]) == words_by_tag(blocks, range(len(blocks)))
+
+
+# Contexts carried from one block to the next, as a lane that kept its
+# state would, change the words with the order
+def test_lane_choice_check_sees_carried_state(monkeypatch):
+    carried = model.initial_states()
+    monkeypatch.setattr(model, "initial_states", lambda: carried)
+    blocks = lane_blocks()
+    assert words_by_tag(blocks, LANE_ORDERS["lane 1 fenced"]) != words_by_tag(blocks, range(len(blocks)))
