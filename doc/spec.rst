@@ -1322,3 +1322,95 @@ Each hazard of the change is listed with the test or run that shows it.
        the samples missed.
      - The samples cover every mapped address.
      - Equivalence of the routed netlist with the resynthesized RTL.
+
+10.6 Fence testbench
+--------------------
+
+The fence testbench (``tests/fence/lane_fence_tb.sv``) drives the whole
+block through its ports with the sender, stream checker and APB master of
+the top testbench. Every block is coded with ENABLE and BYPASS at 1 and
+SLICE_CAUSAL at 0, and each of its words and its record are compared with
+the reference model's expected file. The sign-off configuration of the
+metal-only revision lists it as an extra bench, one run a test, and the
+sign-off command runs it in its coverage and mutant checks. Its bench check
+runs the top testbench alone, so the FIGURE lines of the fence testbench
+reach no goal of the configuration.
+
+Only the ports show where a block went: ``strm_lane`` on every word of the
+block, and LANE_BUSY in STATUS. The bench keeps for each block the lanes
+that were fenced in the core when its header was accepted. While a new
+value travels, and for a header still in the loader's input buffer when
+CTRL is written, these are the lanes fenced in both the old and the new
+value. The checks below follow from that.
+
+* The first word of a block must come from a lane outside its fenced set.
+* A lane that holds no block in flight must read 0 in LANE_BUSY once 60 ns
+  have passed, which covers the four-cycle lag and the read.
+* After a fence value arrives, each open lane that holds no earlier block
+  must take one of the next ``NUM_LANES`` headers, counting the headers
+  accepted while the value travelled. The round robin moves past the lane
+  it claims, so each header brings it one lane nearer to every free lane.
+* Every block sent comes out, and BLOCKS_IN, BLOCKS_OUT and SYNC_ERRORS
+  match the traffic when it has drained.
+
+The tests are listed in the table, in the order of the configuration.
+
+============  ===============================================  ================================================
+Test          Stimulus                                         Checks beyond every record
+============  ===============================================  ================================================
+registers     each LANE_FENCE bit alone and all but one,       reset value 0, read-back, no change without
+              writes without the strobe of byte 0, reserved    ``pstrb[0]``, reserved bits read 0, with one
+              bits, two short blocks with each lane alone      lane open both blocks come out of it, every
+              open, then the short case with no fence          lane takes one of the first four headers
+single        the workload case once with each lane fenced     no block in the fenced lane, the open lanes
+              alone, no stalls                                 take the first headers, throughput figures
+loading       a block stopped after 200 beats, its lane        LANE_BUSY names the loading lane, the block
+              (from LANE_BUSY) fenced, then the rest sent      comes out of it, no other block goes there,
+                                                               the lane rejoins once opened
+coding        the workload case, the lane of block 5 fenced    LANE_BUSY shows the lane busy, then 0 once
+              on the first word of block 5                     drained, the lane rejoins once opened
+two_lanes     lanes 1 and 3 fenced, moved to lanes 0 and 2 in  the fenced pair takes no block, each open
+              mid-stream, then lifted, with input gaps and     lane takes one of the next headers
+              output stalls
+all_fenced    every lane fenced in mid-stream, then lane 2     blocks in the lanes finish, the next header
+              opened, then all lanes opened                    waits with at most two beats taken and
+                                                               ``coef_ready`` low for 4,000 cycles, LANE_BUSY
+                                                               reads 0, the stream goes on once lane 2 opens
+core_reset    lane 1 fenced, short core reset in mid-block,    CTRL kept, no block after the reset in a
+              then lanes 0 and 3 fenced, long core reset       fenced lane (the reload brings the fence back)
+apb_reset     lane 2 fenced, APB reset, then an APB reset      CTRL reads 0x3 at once after the reset, lane 2
+              with lane 3 fenced in the first access           rejoins, lane 3 takes no later block
+transfer      four rounds of two CTRL writes, STATUS read      CFG_BUSY reads 1 between the writes, CTRL and
+              between them, each value the complement of the   the lanes used follow the second value
+              other
+============  ===============================================  ================================================
+
+The single-fence figures of the run ``+test=single`` are given below. They
+were measured by ``signoff run signoff/slope_t1_metal_eco.toml --only
+design,coverage,goals --out build/signoff/fence_cov -j 4`` after ``make
+metal-src``, as for the top testbench's workload run, from the first beat to
+the last block record. The figure is the worst of the four. The row of the
+top testbench comes from the bench check of the same configuration.
+
+===================  ======  ==================  ================
+Lane fenced          Cycles  Decisions a cycle   Samples a cycle
+===================  ======  ==================  ================
+0                    84,934  5.8600              0.3858
+1                    84,940  5.8595              0.3858
+2                    84,940  5.8595              0.3858
+3                    84,940  5.8595              0.3858
+none (top bench)     58,199  8.5519              0.5630
+goal                         at least 6.0        at least 0.3334
+===================  ======  ==================  ================
+
+The samples meet their goal, and the decisions miss theirs by 2.3%. Three
+lanes take 1.46 times the cycles of four on this case, whose 16 blocks need
+six rounds of three lanes against four rounds of four.
+
+The nine runs take 6.5 s together when built as the bench check builds
+(``--binary --timing``), and 9.4 s in the coverage build. ``make
+test-fence-bench`` shows that the bench fails on bad inputs. It runs the
+registers test on the metal-only revision, where it must pass, on the ECO
+revision, where CTRL reads 0x00000003 after LANE_FENCE is written, and on a
+copy whose loader ignores the fence (``tests/fence/no_fence_mask.patch``),
+where a block comes out of a fenced lane.
