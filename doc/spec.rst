@@ -1407,8 +1407,8 @@ The samples meet their goal, and the decisions miss theirs by 2.3%. Three
 lanes take 1.46 times the cycles of four on this case, whose 16 blocks need
 six rounds of three lanes against four rounds of four.
 
-The nine runs take 6.5 s together when built as the bench check builds
-(``--binary --timing``), and 9.4 s in the coverage build. ``make
+The nine runs take 6.1 s together when built as the bench check builds
+(``--binary --timing``), and 9.8 s in the coverage build. ``make
 test-fence-bench`` shows that the bench fails on bad inputs. It runs the
 registers test on the metal-only revision, where it must pass, on the ECO
 revision, where CTRL reads 0x00000003 after LANE_FENCE is written, and on a
