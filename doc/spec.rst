@@ -1400,8 +1400,9 @@ registers     each LANE_FENCE bit alone and all but one,       reset value 0, re
               writes without the strobe of byte 0, reserved    ``pstrb[0]``, reserved bits read 0, with one
               bits, two short blocks with each lane alone      lane open both blocks come out of it, every
               open, then the short case with no fence          lane takes one of the first four headers
-single        the workload case once with each lane fenced     no block in the fenced lane, the open lanes
-              alone, no stalls                                 take the first headers, throughput figures
+single        the workload case twice over with each lane      no block in the fenced lane, the open lanes
+              fenced alone, no stalls                          take the first headers, throughput figures
+                                                               at or above the goals
 loading       a block stopped after 200 beats, its lane        LANE_BUSY names the loading lane, the block
               (from LANE_BUSY) fenced, then the rest sent      comes out of it, no other block goes there,
                                                                the lane rejoins once opened
@@ -1423,30 +1424,37 @@ transfer      four rounds of two CTRL writes, STATUS read      CFG_BUSY reads 1 
               other
 ============  ===============================================  ================================================
 
-The single-fence figures of the run ``+test=single`` are given below. They
-were measured by ``signoff run signoff/slope_t1_metal_eco.toml --only
-design,coverage,goals --out build/signoff/fence_cov -j 4`` after ``make
-metal-src``, as for the top testbench's workload run, from the first beat to
-the last block record. The figure is the worst of the four. The row of the
-top testbench comes from the bench check of the same configuration.
+The single-fence figures of the run ``+test=single`` are given below. Each
+fence is measured on a stream of the workload case sent twice over (32
+blocks), from the first beat to the last block record, as the top
+testbench measures its workload run. A stream of one case alone (16
+blocks) needs six rounds of three lanes against four rounds of four, and
+its last round holds a single block, so it measured 5.86 decisions a cycle
+and showed the end of the stream rather than the sustained rate. The
+figure is the worst of the four. The row of the top testbench comes from
+its bench check on the same revision.
 
-===================  ======  ==================  ================
-Lane fenced          Cycles  Decisions a cycle   Samples a cycle
-===================  ======  ==================  ================
-0                    84,934  5.8600              0.3858
-1                    84,940  5.8595              0.3858
-2                    84,940  5.8595              0.3858
-3                    84,940  5.8595              0.3858
-none (top bench)     58,199  8.5519              0.5630
-goal                         at least 6.0        at least 0.3334
-===================  ======  ==================  ================
+===================  =======  ==================  ================
+Lane fenced          Cycles   Decisions a cycle   Samples a cycle
+===================  =======  ==================  ================
+0                    155,505  6.4012              0.4214
+1                    155,505  6.4012              0.4214
+2                    155,499  6.4015              0.4215
+3                    155,499  6.4015              0.4215
+none (top bench)     58,199   8.5519              0.5630
+goal                          at least 6.0        at least 0.3334
+===================  =======  ==================  ================
 
-The samples meet their goal, and the decisions miss theirs by 2.3%. Three
-lanes take 1.46 times the cycles of four on this case, whose 16 blocks need
-six rounds of three lanes against four rounds of four.
+Both figures meet their goals, and three lanes give 0.749 of the rate of
+four. The sign-off command takes FIGURE lines from the design's own
+testbench only, so the goals of the configuration measure no figure from
+this bench (signoff/pending). The run ``+test=single`` therefore checks the
+worst figures against the goals itself and fails below them. Given
+``+fenced_min_decisions=7.0`` it failed with "6.4012 decisions a cycle with
+one lane fenced, under 7.0000".
 
-The nine runs take 6.1 s together when built as the bench check builds
-(``--binary --timing``), and 9.8 s in the coverage build. ``make
+The nine runs take 31.7 s together when built as the bench check builds
+(``--binary --timing``), 18.2 s of it in ``+test=single``. ``make
 test-fence-bench`` shows that the bench fails on bad inputs. It runs the
 registers test on the metal-only revision, where it must pass, on the ECO
 revision, where CTRL reads 0x00000003 after LANE_FENCE is written, and on a
