@@ -6,7 +6,7 @@
 
 METAL_BUILD   ?= build/metal_eco
 METAL_SRC     ?= $(METAL_BUILD)/src
-METAL_PATCHES := $(ECO_PATCHES) eco/slope_t1_metal_eco.patch
+METAL_PATCHES := $(ECO_PATCHES) eco/slope_t1_metal_eco.patch eco/slope_t1_metal_eco_bench.patch
 METAL_INPUTS  := design.json $(METAL_PATCHES) $(shell find $(ECO_TREES) -type f -not -name '*.pyc')
 METAL_STAGING  = $(METAL_SRC).new
 
