@@ -11,8 +11,12 @@ SLOPE-T1 Design Review
 
 The plan was reviewed twice before design work, the plan of the
 functional ECO (specification section 7) once before its patch was written,
-and the plan of release 1.1 (specification section 8) once before its RTL
-change, by reviewers who had only the requirements and the plan. Each finding below is a concrete failing case
+the plan of release 1.1 (specification section 8) once before its RTL
+change, and the plan of release 1.2 (specification sections 9 and 10, spare
+cells and LANE_FENCE) once, by reviewers who had only the requirements and
+the plan. The LANE_FENCE patch had already been written when the release 1.2
+review ran, so its findings were applied to the patch, the mapping and the
+documents afterwards. Each finding below is a concrete failing case
 worked through the plan, with its fix in the specification and the test or
 run that covers it. Severity is Serious where the case breaks a requirement
 and Minor otherwise.
@@ -20,8 +24,9 @@ and Minor otherwise.
 2. Findings
 ===========
 
-The table lists every finding of the four rounds. Findings 16 to 26 are those
-of the ECO plan, and findings 27 to 32 those of release 1.1.
+The table lists every finding of the five rounds. Findings 16 to 26 are those
+of the ECO plan, findings 27 to 32 those of release 1.1, and findings 33 to
+44 those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +321,102 @@ of the ECO plan, and findings 27 to 32 those of release 1.1.
      - None needed: the four-state check already leaves the scan outputs of a
        routed netlist out, with that reason, and checks them on the RTL.
      - The four-state reset check on the RTL and on the routed netlist.
+   * - 33
+     - The registers of ``apb_regs`` and the loader lie in the narrow logic
+       between the top macro columns, where the island rules leave little
+       room. Twelve new flip-flops and their gates need more spares near
+       ``ctrl_q``, ``hold_q`` and ``shadow_q`` than one island holds.
+     - Serious
+     - Rule 2 puts an island at the centre of the register block, and rule 3
+       adds islands in the free points nearest the loader's registers. The
+       mapping takes the nearest free spare of each type and reports its
+       distance, and a flip-flop bank may span two islands.
+     - The metal map report and the slack of every new connection in the
+       run record of the metal-only revision.
+   * - 34
+     - The hazard table quoted the shadow-to-loader slack of release 1.1,
+       not of the layout that the fix is wired into.
+     - Minor
+     - The figures are taken from the 1.2 layouts and name their runs.
+     - Run record of the metal-only revision.
+   * - 35
+     - Software that fences a lane and then waits on LANE_BUSY alone can see
+       the lane idle before the transfer has arrived, and a new block can
+       still go to it.
+     - Serious
+     - The interface specification orders the steps: write CTRL, wait for
+       CFG_BUSY at 0, then wait for the lane's LANE_BUSY bit at 0. The
+       integration notes repeat it.
+     - Fence testbench, fence raised while the lane loads and while it codes.
+   * - 36
+     - An APB reset during a transfer clears ``fence_hold_q`` while the core
+       may still load the shadow from it.
+     - Minor
+     - The shadow loads only on the synchronized request toggle, which the
+       reset also clears. After the release the core receives the reset
+       value by a new transfer, and every lane is back in service.
+     - Fence testbench, fence across an APB reset.
+   * - 37
+     - An APB reset alone unfences every lane, so a lane with a damaged
+       memory takes blocks again.
+     - Serious
+     - Stated in the interface specification (section 4). The integration
+       notes tell software to write CTRL again after an APB reset before
+       the stream resumes.
+     - Fence testbench, fence across an APB reset (LANE_FENCE reads 0
+       after it).
+   * - 38
+     - Rerouting every touched net whole can move wires of untouched nets in
+       the channels, whose global-route cells are already at full use.
+     - Minor
+     - Only the touched nets lose their wires. The per-channel overflow and
+       SRAM pin check runs on the metal-only layout, and the wiring
+       comparison reports each layer's changed shapes.
+     - Channel check and wiring comparison on the metal-only revision.
+   * - 39
+     - A net found by its simulated signature may carry another function on
+       input patterns that the samples missed.
+     - Minor
+     - Every mapped address is among the sampled ``paddr`` words, and the
+       seed is fixed.
+     - Equivalence of the routed netlist with the resynthesized RTL.
+   * - 40
+     - Spare flip-flops with a tied clock pin are unclocked registers, and a
+       tie cell serving 23 pins may break the fanout limit.
+     - Minor
+     - Spare flip-flops are clocked from ``clk`` (specification 9.5). The tie
+       fanout stays within the library's limits.
+     - Sign-off structure, constrained and electrical checks on every
+       revision; the spare cell check.
+   * - 41
+     - Rule 5 moves an island up to 8 um from its point, toward a macro
+       halo or a channel, after rule 4 has cleared the point.
+     - Minor
+     - Rule 4 is applied to every place that rule 5 tries, and to the whole
+       island rather than its centre.
+     - The spare cell check, halo and channel rules, on every revision.
+   * - 42
+     - The interface left open CTRL writes while CFG_BUSY is 1, a core reset
+       with every lane fenced, and ``pstrb`` for a field wider than a byte.
+     - Minor
+     - The interface specification states each: a write during a transfer
+       is sent by a further transfer, a core reset reloads the fence before
+       ``coef_ready`` rises, and with four lanes the field lies in byte 0.
+     - Fence testbench, CTRL written during a transfer and fence across a
+       core reset.
+   * - 43
+     - The locked testbench may write CTRL with reserved bits at 1 and so
+       fence lanes on the metal-only revision.
+     - Minor
+     - The locked testbench writes CTRL with bits 4 and up at 0 and is run
+       unchanged on all three revisions.
+     - Sign-off bench and gate-level runs on all three revisions.
+   * - 44
+     - Nothing showed that the metal-only revision changes only metal and
+       via layers, or which ones.
+     - Minor
+     - The wiring comparison reports the shapes of each metal and via layer
+       that differ from the start and fails on any change to M8, M9, the
+       power grid or the cells.
+     - Wiring comparison of the metal-only revision, and the sign-off
+       frozen check of the base layers.

@@ -262,3 +262,61 @@ lane3_north            190.03 - 213.96  84.48 - 168.48   6216    0         0
 lane3_south            181.68 - 213.96  1.08 - 34.68     3304    0         0
 lane3_south_east_edge  230.68 - 265.52  1.08 - 43.08     4514    0         0
 =====================  ===============  ===============  ======  ========  =======
+
+8. Spare cells
+==============
+
+From release 1.2 every revision carries the spare cells of the base layers
+(specification, section 9), so that a late fix can be wired in metal
+alone. They stand in islands of 24 cells in the logic of every unit, each
+island with four SDFHx1 flip-flops, 17 gates of eleven types, two HB1xp67
+hold delay cells and one TIELOx1 that ties every spare input. Every design
+register lies within 45 um of an island. ``make check-spares`` lists the
+islands of a layout, and the run record of the base layout gives their
+places.
+
+A fix that uses spares is written as a list of gates in the form of
+``eco/slope_t1_metal_eco_fix.py`` and mapped by ``eco/metal_map.py``. The
+map takes, for each new gate, the nearest free spare of its type to the
+logic it joins, and for each new register the nearest free spare flip-flop,
+whose clock pin then leaves its ``clk`` leaf for the net of the gate that
+clocks the register's bank. New flip-flops are stitched into the scan chain
+beside that bank. The connections are made on the routed database of the
+revision that the fix starts from, only the touched nets are routed again,
+and no cell is added, moved or resized. The wiring comparison
+(``make compare-wiring``) then gives the metal and via layers that changed.
+The spares that LANE_FENCE used are listed in the specification, section
+10.5, and the islands that they emptied are no longer available to a
+later fix.
+
+9. Programming LANE_FENCE
+=========================
+
+LANE_FENCE (CTRL bits 7 to 4) exists in the metal-only revision
+``slope_t1_metal_eco`` only. Software takes a lane out of service in these
+steps:
+
+1. Read CTRL, set the lane's bit and write CTRL back, with ENABLE, BYPASS
+   and SLICE_CAUSAL as before and the other reserved bits at 0.
+2. Wait until STATUS reads CFG_BUSY at 0. From then on, no header accepted
+   at the port goes to the fenced lane.
+3. Wait until the lane's LANE_BUSY bit reads 0. The blocks that it held
+   have then been coded and their records sent.
+
+A lane rejoins the round robin at the next header once its bit is written
+back to 0 and the transfer has arrived. With every lane fenced, the block
+stops taking header beats and ``coef_ready`` falls once its two-beat input
+buffer is full. No beat is lost, and the stream resumes when a lane is
+unfenced.
+
+An APB reset returns CTRL to its reset value, which clears LANE_FENCE and
+returns every lane to service. After an APB reset, software must write
+CTRL again with the fence before the stream resumes. A core reset alone
+keeps CTRL, and the reload after its release brings the fence back to the
+core before ``coef_ready`` rises.
+
+With one lane fenced, the other three lanes carried 6.40 decisions and
+0.421 samples a cycle on the workload case sent twice over (fence
+testbench, run ``+test=single``), against the instrument's peak of 6.0
+decisions a cycle.
+
