@@ -405,12 +405,17 @@ of the ECO plan, findings 27 to 32 those of release 1.1, and findings 33 to
      - Fence testbench, CTRL written during a transfer and fence across a
        core reset.
    * - 43
-     - The locked testbench may write CTRL with reserved bits at 1 and so
-       fence lanes on the metal-only revision.
-     - Minor
-     - The locked testbench writes CTRL with bits 4 and up at 0 and is run
-       unchanged on all three revisions.
-     - Sign-off bench and gate-level runs on all three revisions.
+     - The top testbench writes 0xFC and 0xFFFFFFFB into CTRL byte 0 and
+       expects bits 7 to 4 to read 0. On the metal-only revision these
+       writes fence every lane, and the reads return 0xF4 and 0xF3.
+     - Serious
+     - The locked testbench cannot pass unchanged on the metal-only
+       revision, as it could not on the ECO revision for SLICE_CAUSAL. The
+       revision's copy takes a patch (``eco/slope_t1_metal_eco_bench.patch``)
+       that changes only those expected values. The committed testbench
+       stays byte-identical and passes unchanged on the base.
+     - Sign-off bench and gate-level runs on all three revisions (the
+       unpatched copy failed runs ``apb`` and ``next_slice``).
    * - 44
      - Nothing showed that the metal-only revision changes only metal and
        via layers, or which ones.

@@ -1348,7 +1348,9 @@ Each hazard of the change is listed with the test or run that shows it.
      - The per-channel overflow and SRAM pin check on the final layout.
    * - Existing software writes CTRL with the reserved bits at 0.
      - LANE_FENCE resets to 0, and 0 leaves a lane in service.
-     - The locked testbench, unchanged, on all three revisions.
+     - The top testbench on all three revisions. It writes 1s into bits 7
+       to 4 in two runs, so the metal-only revision's copy expects them to
+       read back (``eco/slope_t1_metal_eco_bench.patch``).
    * - The fence changes mode mid-load, mid-code, with every lane fenced,
        and across both resets; three lanes must carry the peak.
      - A fenced lane finishes its block; the header waits while no lane is
