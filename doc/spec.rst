@@ -1104,13 +1104,14 @@ fix that will use them is known.
 9.2 Mix
 -------
 
-The spares stand in islands of 24 cells, every island with the same mix.
+The spares stand in islands of 20 cells, every island with the same mix.
 The mix follows from what the SLICE_CAUSAL change took (section 7: five
 flip-flops, and 85 gates, most of them a two-input AND of a flag with a
 control bit) and from the kinds of fix that a block like this one needs: a
 control bit with its register, its reset and its transfer, a gated or
 masked enable, a two-way select, a compare or parity term, and the repair of
-a slow or a fast path. Every spare is of the LVT flavour.
+a slow or a fast path. Every spare is of the LVT flavour. An XNOR or an OA
+term is built from the cells present (XOR2 and INV, NOR2 and AND2).
 
 The cells of one island are listed in the table below.
 
@@ -1119,28 +1120,32 @@ Cell                Count  Use in a fix
 ==================  =====  ==================================================
 SDFHx1              4      register of the design's scan type, for a new
                            control bit or a pipeline stage
-INVx1               3      polarity, and the true output of a spare
+INVx1               2      polarity, and the true output of a spare
                            flip-flop, which has QN only
-NAND2x1, NOR2x1     2 + 2  enables and masks
+NAND2x1, NOR2x1     1 + 2  enables, masks and a reset term
 AND2x2, OR2x2       2 + 1  enables and masks without an inverter
 AO21x1, AO22x1      2 + 1  two-way select, a term ORed into a read path
-OA21x2              1      a masked select
-XOR2x1, XNOR2x1     1 + 1  compare and parity
+XOR2x1              1      compare and parity
 BUFx2               1      a long new wire
 HB1xp67             2      hold delay, because a metal-only fix can add no
                            hold buffer
 TIELOx1             1      ties every input of the island
 ==================  =====  ==================================================
 
+A first mix of 24 cells, with a third INV, a second NAND2, an OA21x2 and an
+XNOR2x1, gave a base layout of 62,426 placed cells. The ECO revision adds
+about 90 cells to its base, so that mix left no room under the goal of
+62,500 placed cells. The mix of 20 cells does.
+
 9.3 Total and cost
 ------------------
 
-The layout places 25 islands, 600 cells or 1.0% of the placed cells of
-release 1.1 (61,496, run r5). Their area is 79.8 um2, 0.18% of the core.
-Their leakage is given in the run record of the base layout. A tied spare
-gate has no switching power. The 100 spare flip-flops are sinks of the
-``clk`` tree (section 9.5), so each takes the clock-pin power of one
-register of the free-running clock while its data stays tied.
+The base layout of release 1.2 places 26 islands, 520 cells or 0.83% of its
+placed cells. Their area and leakage are given in the run record of the
+base layout (run r6). A tied spare gate has no switching power. The 104
+spare flip-flops are sinks of the ``clk`` tree (section 9.5), so each takes
+the clock-pin power of one register of the free-running clock while its data
+stays tied.
 
 9.4 Islands
 -----------
@@ -1154,17 +1159,27 @@ Islands are created by the layout after global placement
 2. A unit with few cells (the register block, the loader and the packer)
    gets an island at the centre of its registers if no island lies within
    16 um of it.
-3. Islands are added at the register farthest from every island until each
-   register has an island, and so four spare flip-flops, within 45 um
-   (Manhattan distance).
-4. No island point lies within 6 um of a macro, which keeps islands out of
-   the macro halos and the pin access of the SRAMs, nor between two macros
-   that both stand within 12 um of it, which keeps them out of the
-   channels, whose global-route cells are fully used (section 4.2).
-5. Each island goes to the least crowded place within 8 um of its point,
-   measured by the cell area that global placement put under an island's
-   box. Detailed placement then legalizes the islands with the other
-   cells.
+3. Islands are added at the free point nearest the register farthest from
+   every island until each register has an island, and so four spare
+   flip-flops, within 45 um (Manhattan distance). The layout adds them to a
+   bound of 42 um, because detailed placement still moves the registers and
+   the islands by up to a few um.
+4. No spare cell lies within 6 um of a macro, which keeps the islands out
+   of the macro halos and the pin access of the SRAMs. No island stands
+   where macros lie within 12 um of it on both sides, which keeps islands
+   off the middle of the channels between macro columns (section 7 of the
+   integration notes), whose global-route cells are fully used next to the
+   SRAM pins. Islands may stand in the wider logic areas of those channels,
+   because the loader and the register block lie there and rule 3 needs
+   spares near them. Every spare cell lies inside the core.
+5. Each grid or unit island goes to the least crowded place within 8 um of
+   its point, and each island added by rule 3 within 3 um, measured by the
+   cell area that global placement put under an island's box. A unit island
+   whose place comes within 16 um of another island is dropped. Detailed
+   placement then legalizes the islands with the other cells.
+
+Rule 4 is applied to the whole island, not its centre: the island's half
+width and half height are added to the distances.
 
 The 45 um reach is set by wire delay. A fix that routes a path through a
 spare adds up to twice the distance in wire. At SS, a 1x gate driving
@@ -1179,19 +1194,21 @@ Every input of a spare is tied low by its island's TIELOx1, the flip-flops'
 D, SI and SE too. Outputs are left open. The gates, the tie cells and the
 tie nets are dont_touch, so that repair neither sizes nor removes them.
 
-A spare flip-flop's CLK joins the ``clk`` net before the tree is built, and
-the tree builder balances it with the other sinks. A tied clock pin was
-tried first and rejected: sign-off wants every register clocked in every
-mode, and a register pin on a tie net is an undriven clock. The cost is the
-clock-pin power of 100 registers and one more sink on a leaf near each
-island. The flip-flops are left free of dont_touch, because the tree builder
-stops on a dont_touch flip-flop.
+A spare flip-flop's CLK is left open until the ``clk`` tree is built, and
+then joins the nearest leaf net of the free-running clock that holds fewer
+than its share of spares (three per leaf at most, ``flow/spare_clocks.tcl``).
+A tied clock pin was tried first and rejected, because sign-off wants every
+register clocked in every mode and a register pin on a tie net is an
+undriven clock. Spares joined to ``clk`` before the tree was built took
+part in balancing it, and that layout took 2,433 hold buffers against 1,595
+in release 1.1, so they join after the tree. The flip-flops are left free
+of dont_touch, because the tree builder stops on a dont_touch flip-flop.
 
 A fix that uses a spare flip-flop moves its CLK from its ``clk`` leaf to the
 leaf net of the gate that clocks its bank, so that the new register shares
 its neighbours' clock arrival, and connects SE and SI to the scan enable and
 to the chain beside it. Until then the spares are in no scan chain and are
-not seen by the scan flush; the floorplan check counts them apart from the
+not seen by the scan flush. The floorplan check counts them apart from the
 design's scan flip-flops.
 
 9.6 Checks
@@ -1217,11 +1234,11 @@ dont_touch        a spare gate, a tie cell or a tie net is not dont_touch, or
 Reach (rule 3)    the centre of a register lies more than 45 um (Manhattan)
                   from the centre of the cells of every island
 Halo (rule 4)     a spare cell lies within 6 um of a macro
-Channel (rule 4)  the centre of a spare cell has a macro within 12 um on two
-                  opposite sides
+Channel (rule 4)  the centre of an island's cells has a macro within 12 um on
+                  two opposite sides
 ================  ============================================================
 
-Rules 3 and 4 are measured on every cell as placed, not only on the island
+Rules 3 and 4 are measured on the cells as placed, not on the island
 point at global placement, so they must still hold after detailed placement
 has spread and moved the islands. The check fails on a copy with one spare
 moved into a macro halo and on one with a spare input left open (``make

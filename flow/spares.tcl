@@ -6,9 +6,9 @@
 # window, plus one at the centre of the registers of each small unit that no
 # grid island reaches. No island lies within SPARE_MACRO_GAP um of a macro
 # or in a channel between two macros. Every input of a spare is tied low by
-# the island's TIELO cell, except the flip-flops' clock pins, which join the
-# clk net: sign-off wants every register clocked in every mode, and the
-# tree then balances the spares with the other sinks. The gates, the tie
+# the island's TIELO cell. The flip-flops' clock pins stay open here and
+# join the nearest leaf of the clk tree once it is built (spare_clocks.tcl),
+# so that the spares take no part in balancing the tree. The gates, the tie
 # cells and the tie nets are dont_touch, so that repair neither sizes nor
 # removes them. The flip-flops stay free, because the tree builder stops on
 # a dont_touch flip-flop. Detailed placement legalizes the islands with the
@@ -19,16 +19,14 @@ set spare_block [ord::get_db_block]
 # Cells of one island, in the order they are laid out
 set spare_mix {
   SDFHx1_ASAP7_75t_L  4 sdfh
-  INVx1_ASAP7_75t_L   3 inv
-  NAND2x1_ASAP7_75t_L 2 nand2
+  INVx1_ASAP7_75t_L   2 inv
+  NAND2x1_ASAP7_75t_L 1 nand2
   NOR2x1_ASAP7_75t_L  2 nor2
   AND2x2_ASAP7_75t_L  2 and2
   OR2x2_ASAP7_75t_L   1 or2
   AO21x1_ASAP7_75t_L  2 ao21
   AO22x1_ASAP7_75t_L  1 ao22
-  OA21x2_ASAP7_75t_L  1 oa21
   XOR2x1_ASAP7_75t_L  1 xor2
-  XNOR2x1_ASAP7_75t_L 1 xnor2
   BUFx2_ASAP7_75t_L   1 buf
   HB1xp67_ASAP7_75t_L 2 hb1
 }
@@ -37,7 +35,7 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set spare_pitch     [expr {[info exists ::env(SPARE_PITCH)] ? $::env(SPARE_PITCH) : 32.0}]
 set spare_macro_gap [expr {[info exists ::env(SPARE_MACRO_GAP)] ? $::env(SPARE_MACRO_GAP) : 6.0}]
 set spare_channel   [expr {[info exists ::env(SPARE_CHANNEL)] ? $::env(SPARE_CHANNEL) : 12.0}]
-set spare_reach     [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 45.0}]
+set spare_reach     [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 42.0}]
 set spare_min_share [expr {[info exists ::env(SPARE_MIN_SHARE)] ? $::env(SPARE_MIN_SHARE) : 0.25}]
 
 proc spare_um {block value} {
@@ -61,16 +59,23 @@ proc spare_macros {block} {
   return $macros
 }
 
-# A point is barred within gap of a macro, and in a channel: between two
-# macros that both lie within reach to its west and to its east at its height.
+# A point is barred where an island around it would come within gap of a
+# macro or leave the core, and in a channel: between two macros that both
+# lie within reach to its west and to its east at its height. The island's
+# half size, in ::spare_half, counts because the rule holds for every cell.
 proc spare_barred {macros x y gap reach} {
+  lassign $::spare_half hx hy
+  lassign $::spare_core cx0 cy0 cx1 cy1
+  if {$x - $hx < $cx0 || $x + $hx > $cx1 || $y - $hy < $cy0 || $y + $hy > $cy1} {
+    return 1
+  }
   set west 0
   set east 0
   foreach macro $macros {
     lassign $macro x0 y0 x1 y1
     set dx [expr {max($x0 - $x, 0, $x - $x1)}]
     set dy [expr {max($y0 - $y, 0, $y - $y1)}]
-    if {$dx < $gap && $dy < $gap} {
+    if {$dx < $gap + $hx && $dy < $gap + $hy} {
       return 1
     }
     if {$y >= $y0 && $y <= $y1} {
@@ -237,7 +242,6 @@ proc spare_clearing {cells macros gap reach x y radius} {
 # One island: its cells in two rows about the centre, inputs on the tie net
 proc spare_island {block index x y mix tie_master} {
   set db [ord::get_db]
-  set clock_net [[$block findBTerm clk] getNet]
   set prefix [format "spare_%02d" $index]
   set tie_inst [odb::dbInst_create $block [$db findMaster $tie_master] "${prefix}_tielo"]
   set tie_net  [odb::dbNet_create $block "${prefix}_lo"]
@@ -254,11 +258,7 @@ proc spare_island {block index x y mix tie_master} {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ne "SIGNAL"} continue
         if {[$mterm getIoType] ne "INPUT"} continue
-        if {[$mterm getName] eq "CLK"} {
-          $iterm connect $clock_net
-        } else {
-          $iterm connect $tie_net
-        }
+        $iterm connect $tie_net
       }
       lappend insts $inst
     }
@@ -321,8 +321,10 @@ proc spare_farthest {registers sites} {
   return [list $worst_d $worst]
 }
 
-# Islands are added at the farthest register, or at the free register
-# nearest it, until every register has an island within SPARE_REACH um.
+# Islands are added at the free point nearest the farthest register, on a
+# 1 um grid, until every register has an island within SPARE_REACH um. The
+# logic between the macro columns is narrow, so few registers stand on a
+# free point themselves.
 proc spare_cover {block registers sites macros gap reach limit} {
   set added {}
   while {1} {
@@ -331,11 +333,14 @@ proc spare_cover {block registers sites macros gap reach limit} {
     lassign $worst name fx fy
     set best {}
     set best_d 1e9
-    foreach register $registers {
-      lassign $register other x y
-      if {[spare_barred $macros $x $y $gap $reach]} continue
-      set e [expr {abs($x - $fx) + abs($y - $fy)}]
-      if {$e < $best_d} {
+    set span [expr {int(ceil($d))}]
+    for {set dx -$span} {$dx <= $span} {incr dx} {
+      for {set dy -$span} {$dy <= $span} {incr dy} {
+        set e [expr {abs($dx) + abs($dy)}]
+        if {$e >= $best_d} continue
+        set x [expr {$fx + $dx}]
+        set y [expr {$fy + $dy}]
+        if {[spare_barred $macros $x $y $gap $reach]} continue
         set best_d $e
         set best [list $x $y "reach of $name"]
       }
@@ -349,20 +354,61 @@ proc spare_cover {block registers sites macros gap reach limit} {
 }
 
 proc spare_stage {block mix tie pitch gap reach min_share limit} {
+  set db [ord::get_db]
+  set width 0
+  foreach {master_name count kind} $mix {
+    set width [expr {$width + $count * [spare_um $block [[$db findMaster $master_name] getWidth]]}]
+  }
+  set row [spare_um $block [[$db findMaster $tie] getHeight]]
+  set width [expr {$width + [spare_um $block [[$db findMaster $tie] getWidth]]}]
+  set ::spare_half [list [expr {$width / 4 + 0.5}] [expr {$row + 0.5}]]
+  set core [$block getCoreArea]
+  set ::spare_core [list [spare_um $block [$core xMin]] [spare_um $block [$core yMin]] \
+                         [spare_um $block [$core xMax]] [spare_um $block [$core yMax]]]
+
   set macros [spare_macros $block]
   set cells  [spare_logic $block]
   set sites  [spare_sites $block $cells $macros $pitch $gap $reach $min_share]
   set sites  [concat $sites [spare_unit_sites $block $sites $macros $gap $reach $pitch]]
-  set registers [spare_registers $block]
-  set sites  [concat $sites [spare_cover $block $registers $sites $macros $gap $reach $limit]]
-  lassign [spare_farthest $registers $sites] d worst
-  puts [format "spares: farthest register %s, %.1f um from an island (limit %.1f)" [lindex $worst 0] $d $limit]
-  set total 0
-  set index 0
+
+  # Each island moves to its clearing before the reach is measured, since
+  # the move can take it up to SPARE_SEARCH um away from its site. Islands
+  # added for reach search SPARE_REACH_SEARCH um only, and stay put if the
+  # clearing would lose the register they were added for.
   set radius [expr {[info exists ::env(SPARE_SEARCH)] ? int($::env(SPARE_SEARCH)) : 8}]
+  set placed {}
   foreach site $sites {
     lassign $site x y why
     lassign [spare_clearing $cells $macros $gap $reach $x $y $radius] x y crowd
+    set near 0
+    foreach other $placed {
+      lassign $other ox oy
+      if {abs($x - $ox) + abs($y - $oy) < $pitch / 2} { set near 1 }
+    }
+    if {$near && [string match "unit *" $why]} continue
+    lappend placed [list $x $y $why $crowd]
+  }
+  set registers [spare_registers $block]
+  set reach_radius [expr {[info exists ::env(SPARE_REACH_SEARCH)] ? int($::env(SPARE_REACH_SEARCH)) : 3}]
+  while {1} {
+    set added [spare_cover $block $registers $placed $macros $gap $reach $limit]
+    if {$added eq ""} break
+    lassign [spare_farthest $registers $placed] d worst
+    lassign $worst name rx ry
+    lassign [lindex $added 0] x y why
+    lassign [spare_clearing $cells $macros $gap $reach $x $y $reach_radius] cx cy crowd
+    if {abs($cx - $rx) + abs($cy - $ry) > $limit} {
+      lassign [spare_clearing $cells $macros $gap $reach $x $y 0] cx cy crowd
+    }
+    lappend placed [list $cx $cy $why $crowd]
+  }
+  lassign [spare_farthest $registers $placed] d worst
+  puts [format "spares: farthest register %s, %.1f um from an island (limit %.1f)" [lindex $worst 0] $d $limit]
+
+  set total 0
+  set index 0
+  foreach site $placed {
+    lassign $site x y why crowd
     set count [spare_island $block $index $x $y $mix $tie]
     lappend cells [list "island $index" $x $y 100.0]
     puts [format "spares: island %02d at %7.2f %7.2f um, %d cells, %.1f um2 of logic under it (%s)" \

@@ -15,16 +15,14 @@ from def_stream import DefError, connections, statements
 # ----------------------------------------------------------------------------
 ISLAND_MIX = {
     "sdfh":  ("SDFHx1_ASAP7_75t_L",  4),
-    "inv":   ("INVx1_ASAP7_75t_L",   3),
-    "nand2": ("NAND2x1_ASAP7_75t_L", 2),
+    "inv":   ("INVx1_ASAP7_75t_L",   2),
+    "nand2": ("NAND2x1_ASAP7_75t_L", 1),
     "nor2":  ("NOR2x1_ASAP7_75t_L",  2),
     "and2":  ("AND2x2_ASAP7_75t_L",  2),
     "or2":   ("OR2x2_ASAP7_75t_L",   1),
     "ao21":  ("AO21x1_ASAP7_75t_L",  2),
     "ao22":  ("AO22x1_ASAP7_75t_L",  1),
-    "oa21":  ("OA21x2_ASAP7_75t_L",  1),
     "xor2":  ("XOR2x1_ASAP7_75t_L",  1),
-    "xnor2": ("XNOR2x1_ASAP7_75t_L", 1),
     "buf":   ("BUFx2_ASAP7_75t_L",   1),
     "hb1":   ("HB1xp67_ASAP7_75t_L", 2),
     "tielo": ("TIELOx1_ASAP7_75t_L", 1),
@@ -336,10 +334,10 @@ def check_macros(design, masters, islands):
         return None
     nearest = (float("inf"), None, None)
     for island, members in sorted(islands.items()):
+        centres = []
         for name in sorted(members):
             area = box(design, masters, name)
-            x, y = centre(area)
-            sides = defaultdict(list)
+            centres.append(centre(area))
             for macro, (x0, y0, x1, y1) in macros:
                 dx = max(x0 - area[2], area[0] - x1, 0.0)
                 dy = max(y0 - area[3], area[1] - y1, 0.0)
@@ -348,19 +346,25 @@ def check_macros(design, masters, islands):
                     nearest = (gap, name, macro)
                 if gap < HALO:
                     fail(f"{name} is {gap:.2f} um from macro {macro}, inside the {HALO:.0f} um halo")
-                if y0 <= y <= y1:
-                    if x1 <= x and x - x1 < CHANNEL:
-                        sides["west"].append(macro)
-                    if x0 >= x and x0 - x < CHANNEL:
-                        sides["east"].append(macro)
-                if x0 <= x <= x1:
-                    if y1 <= y and y - y1 < CHANNEL:
-                        sides["south"].append(macro)
-                    if y0 >= y and y0 - y < CHANNEL:
-                        sides["north"].append(macro)
-            for one, other in (("west", "east"), ("south", "north")):
-                if sides[one] and sides[other]:
-                    fail(f"{name} stands in the channel between {sides[one][0]} and {sides[other][0]}")
+
+        # The channel rule holds for the island's centre, the centre of its cells
+        x = sum(point[0] for point in centres) / len(centres)
+        y = sum(point[1] for point in centres) / len(centres)
+        sides = defaultdict(list)
+        for macro, (x0, y0, x1, y1) in macros:
+            if y0 <= y <= y1:
+                if x1 <= x and x - x1 < CHANNEL:
+                    sides["west"].append(macro)
+                if x0 >= x and x0 - x < CHANNEL:
+                    sides["east"].append(macro)
+            if x0 <= x <= x1:
+                if y1 <= y and y - y1 < CHANNEL:
+                    sides["south"].append(macro)
+                if y0 >= y and y0 - y < CHANNEL:
+                    sides["north"].append(macro)
+        for one, other in (("west", "east"), ("south", "north")):
+            if sides[one] and sides[other]:
+                fail(f"island {island} stands in the channel between {sides[one][0]} and {sides[other][0]}")
     return nearest
 
 

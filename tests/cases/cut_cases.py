@@ -8,6 +8,7 @@ import os
 import re
 
 HEADER_KEYS = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA")
+ISLAND_CELLS = 20
 CLOCK_PIN = ("    - clk + NET clk + DIRECTION INPUT + USE SIGNAL\n"
              "      + PORT\n        + LAYER M5 ( -12 -42 ) ( 12 42 )\n")
 
@@ -80,7 +81,7 @@ def spare_cases(header, sections, island, sizes, out):
     prefix = f"spare_{island}_"
     spares = [c for c in components if name_of(c).startswith(prefix)]
     macros = [c for c in components if c[0].split()[2] in sizes]
-    if len(spares) != 24 or not macros:
+    if len(spares) != ISLAND_CELLS or not macros:
         raise SystemExit(f"island {island}: {len(spares)} cells, {len(macros)} macros")
     xs = [place_of(c)[0] for c in spares]
     ys = [place_of(c)[1] for c in spares]

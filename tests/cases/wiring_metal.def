@@ -3,7 +3,7 @@
 # ============================================================================
 # Cut by cut_cases.py from a routed layout: two shapes of each layer and kind
 # of the supply nets, six signal nets routed on M2 to M5 and their cells.
-# The load ( g_lane\[2\].u_lane.u_segment_writer.slot_kind_q\[1\]$_DFFE_PP_ SI ) then moves from the second net to the first, and one
+# The load ( u_packer.block_sent_q$_SDFF_PP0_ SI ) then moves from the second net to the first, and one
 # M3 wire of the first net is made 90 units longer.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -31,28 +31,27 @@ VIAS 17 ;
     - VIA56_4_2_66_58 + RECT M5 ( -60 -126 ) ( 60 126 ) + RECT M6 ( -52 -127 ) ( 52 127 ) + RECT V5 ( 17 83 ) ( 41 115 ) + RECT V5 ( -41 83 ) ( -17 115 ) + RECT V5 ( 17 17 ) ( 41 49 ) + RECT V5 ( -41 17 ) ( -17 49 ) + RECT V5 ( 17 -49 ) ( 41 -17 )
        + RECT V5 ( -41 -49 ) ( -17 -17 ) + RECT V5 ( 17 -115 ) ( 41 -83 ) + RECT V5 ( -41 -115 ) ( -17 -83 ) ;
 END VIAS
-COMPONENTS 21 ;
-    - _062564_ INVx1_ASAP7_75t_L + PLACED ( 175014 66150 ) S ;
-    - _063444_ NOR2x1_ASAP7_75t_L + PLACED ( 117072 64800 ) FN ;
-    - _074693_ AO32x1_ASAP7_75t_L + PLACED ( 175176 66150 ) S ;
-    - _098265_ OR4x1_ASAP7_75t_L + PLACED ( 170802 64530 ) S ;
-    - _099320_ OA332x1_ASAP7_75t_L + PLACED ( 177606 65340 ) FN ;
-    - _099629_ OAI21x1_ASAP7_75t_L + PLACED ( 179280 68310 ) S ;
-    - _099654_ OA331x1_ASAP7_75t_L + PLACED ( 178200 64260 ) FN ;
-    - g_lane\[1\].u_lane.u_segment_writer.slot_kind_q\[0\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 114804 57240 ) N ;
-    - g_lane\[1\].u_lane.u_segment_writer.slot_kind_q\[1\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 113076 59670 ) FS ;
-    - g_lane\[1\].u_lane.u_segment_writer.slot_length_q\[4\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 112698 58050 ) FS ;
-    - g_lane\[1\].u_lane.u_segment_writer.slot_pass_q\[1\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 113994 67770 ) FS ;
-    - g_lane\[1\].u_lane.u_segment_writer.slot_pass_q\[2\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 115506 67770 ) FS ;
-    - g_lane\[1\].u_lane.u_segment_writer.slot_pass_q\[4\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 113454 63720 ) N ;
-    - g_lane\[2\].u_lane.u_segment_writer.slot_kind_q\[0\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 174366 61560 ) N ;
-    - g_lane\[2\].u_lane.u_segment_writer.slot_kind_q\[1\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 174474 61830 ) FS ;
-    - g_lane\[2\].u_lane.u_segment_writer.slot_length_q\[3\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 175932 61020 ) N ;
-    - rebuffer1574 HB1xp67_ASAP7_75t_L + SOURCE TIMING + PLACED ( 175338 66420 ) N ;
-    - rebuffer2925 HB1xp67_ASAP7_75t_L + SOURCE TIMING + PLACED ( 148662 64800 ) N ;
-    - rebuffer2926 BUFx2_ASAP7_75t_L + SOURCE TIMING + PLACED ( 142344 64800 ) N ;
-    - u_packer.intake_valid_q$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 178686 81540 ) N ;
-    - u_packer.next_lane_q\[1\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 173988 66420 ) N ;
+COMPONENTS 20 ;
+    - _062210_ INVx1_ASAP7_75t_L + PLACED ( 244458 78300 ) N ;
+    - _062230_ INVx1_ASAP7_75t_L + PLACED ( 252342 78840 ) FN ;
+    - _062551_ INVx1_ASAP7_75t_L + PLACED ( 236466 123390 ) FS ;
+    - _062558_ INVx1_ASAP7_75t_L + PLACED ( 236790 115560 ) N ;
+    - _063452_ OR3x1_ASAP7_75t_L + PLACED ( 233334 124470 ) S ;
+    - _065199_ INVx1_ASAP7_75t_L + PLACED ( 256608 79920 ) N ;
+    - _072478_ INVx1_ASAP7_75t_L + PLACED ( 245754 81810 ) S ;
+    - _096019_ AO332x1_ASAP7_75t_L + PLACED ( 233766 123390 ) S ;
+    - hold3741 HB1xp67_ASAP7_75t_L + SOURCE TIMING + PLACED ( 247752 38610 ) FS ;
+    - hold4255 HB1xp67_ASAP7_75t_L + SOURCE TIMING + PLACED ( 259416 69930 ) FS ;
+    - hold4568 HB1xp67_ASAP7_75t_L + SOURCE TIMING + PLACED ( 209790 115020 ) N ;
+    - u_packer.block_sent_q$_SDFF_PP0_ SDFHx1_ASAP7_75t_L + PLACED ( 241218 82890 ) S ;
+    - u_packer.queue_q\[116\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 255258 80190 ) FS ;
+    - u_packer.queue_q\[124\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 251586 79110 ) FS ;
+    - u_packer.queue_q\[60\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 243702 77760 ) FN ;
+    - u_packer.queue_q\[62\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 252450 77760 ) N ;
+    - u_packer.queue_q\[69\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 244674 82080 ) N ;
+    - u_packer.read_ptr_q\[2\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 235278 115560 ) N ;
+    - u_packer.read_ptr_q\[4\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 232794 122310 ) S ;
+    - u_packer.write_ptr_q\[3\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L + PLACED ( 235332 125010 ) FS ;
 END COMPONENTS
 SPECIALNETS 2 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER
@@ -123,196 +122,158 @@ SPECIALNETS 2 ;
       NEW M1 0 + SHAPE FOLLOWPIN ( 239706 167940 ) via1_2_14040_18_1_390_36_36 ;
 END SPECIALNETS
 NETS 6 ;
-    - _000146_ ( _074693_ B1 ) ( _062564_ A ) ( u_packer.next_lane_q\[1\]$_DFFE_PP_ QN ) ( rebuffer1574 A ) ( u_packer.intake_valid_q$_DFFE_PP_ SI ) ( g_lane\[2\].u_lane.u_segment_writer.slot_kind_q\[1\]$_DFFE_PP_ SI ) + USE SIGNAL
-      + ROUTED M2 ( 175365 66501 ) RECT ( 5 -9 23 9 ) 
-      NEW M2 ( 175329 66267 ) RECT ( 5 -9 23 9 ) 
-      NEW M5 ( 178188 81468 ) ( * 81564 )
-      NEW M5 ( 176124 66684 ) ( * 81564 )
-      NEW M4 ( 176124 81564 ) ( 178188 * )
-      NEW M4 ( 178188 81468 ) ( 179217 * )
-      NEW M4 ( 175365 66684 ) ( 176124 * )
-      NEW M3 ( 179217 81468 ) ( * 81747 )
-      NEW M3 ( 175365 66501 ) ( * 66684 )
-      NEW M3 ( 175365 66465 ) ( * 66501 )
-      NEW M3 ( 175329 66375 ) ( * 66465 )
-      NEW M3 ( 175329 66267 ) ( * 66375 )
-      NEW M2 ( 175329 66465 ) ( 175365 * )
-      NEW M2 ( 175311 66465 ) ( 175329 * )
-      NEW M2 ( 175149 66375 ) ( 175329 * )
-      NEW M2 ( 175311 66267 ) ( 175329 * )
-      NEW M4 ( 178188 81564 ) VIA45
-      NEW M4 ( 176124 81564 ) VIA45
-      NEW M4 ( 178188 81468 ) VIA45
-      NEW M4 ( 176124 66684 ) VIA45
-      NEW M3 ( 179217 81468 ) VIA34
-      NEW M3 ( 175365 66684 ) VIA34
-      NEW M2 ( 179217 81657 ) VIA23
-      NEW M2 ( 175365 66501 ) VIA23
-      NEW M2 ( 175365 66465 ) VIA23
-      NEW M2 ( 175329 66465 ) VIA23
-      NEW M2 ( 175329 66375 ) VIA23
-      NEW M2 ( 175329 66267 ) VIA23
-      NEW M1 ( 175365 66501 ) VIA12
-      NEW M1 ( 175311 66465 ) VIA12
-      NEW M1 ( 175149 66375 ) VIA12
-      NEW M1 ( 175311 66267 ) VIA12 ;
-    - _000149_ ( _099654_ B3 ) ( _099654_ B2 ) ( _098265_ C ) ( g_lane\[2\].u_lane.u_segment_writer.slot_kind_q\[0\]$_DFFE_PP_ QN ) + USE SIGNAL
-      + ROUTED M5 ( 171468 64572 ) ( * 64668 )
-      NEW M4 ( 171009 64668 ) ( 171468 * )
-      NEW M4 ( 171468 64572 ) ( 174213 * )
-      NEW M4 ( 174213 64476 ) ( 176697 * )
-      NEW M3 ( 176697 64377 ) ( * 64476 )
-      NEW M3 ( 176697 61785 ) ( * 64377 )
-      NEW M3 ( 175041 61785 ) ( * 61983 )
-      NEW M3 ( 174213 64476 ) ( * 64572 )
-      NEW M3 ( 171009 64668 ) ( * 64683 )
-      NEW M2 ( 170991 64683 ) ( 171009 * )
-      NEW M2 ( 178335 64377 ) ( 178389 * )
-      NEW M2 ( 176697 64377 ) ( 178335 * )
-      NEW M2 ( 175689 61785 ) ( 176697 * )
-      NEW M2 ( 175041 61785 ) ( 175689 * )
-      NEW M4 ( 171468 64668 ) VIA45
-      NEW M4 ( 171468 64572 ) VIA45
-      NEW M3 ( 171009 64668 ) VIA34
-      NEW M3 ( 174213 64572 ) VIA34
-      NEW M3 ( 176697 64476 ) VIA34
-      NEW M3 ( 174213 64476 ) VIA34
-      NEW M2 ( 171009 64683 ) VIA23
-      NEW M2 ( 176697 64377 ) VIA23
-      NEW M2 ( 175041 61983 ) VIA23
-      NEW M2 ( 176697 61785 ) VIA23
-      NEW M2 ( 175041 61785 ) VIA23
-      NEW M1 ( 170991 64683 ) VIA12
-      NEW M1 ( 178389 64377 ) VIA12
-      NEW M1 ( 178335 64377 ) VIA12
-      NEW M1 ( 175689 61785 ) VIA12 ;
-    - _000150_ ( _099320_ A1 ) ( _098265_ D ) ( g_lane\[2\].u_lane.u_segment_writer.slot_kind_q\[1\]$_DFFE_PP_ QN ) ( g_lane\[2\].u_lane.u_segment_writer.slot_length_q\[3\]$_DFFE_PP_ SI ) + USE SIGNAL
-      + ROUTED M2 ( 171045 64647 ) RECT ( -23 -9 -5 9 ) 
-      NEW M5 ( 171564 64668 ) ( * 64764 )
-      NEW M4 ( 171081 64764 ) ( 171564 * )
-      NEW M4 ( 176445 64668 ) ( 177921 * )
-      NEW M4 ( 171564 64668 ) ( 176445 * )
-      NEW M3 ( 177921 64668 ) ( * 65529 )
-      NEW M3 ( 176445 61875 ) ( * 64668 )
-      NEW M3 ( 176445 61137 ) ( * 61875 )
-      NEW M3 ( 171081 64647 ) ( * 64764 )
-      NEW M2 ( 177921 65529 ) ( 177957 * )
-      NEW M2 ( 171045 64647 ) ( 171081 * )
-      NEW M2 ( 175797 61875 ) ( 176445 * )
-      NEW M4 ( 171564 64764 ) VIA45
-      NEW M4 ( 171564 64668 ) VIA45
-      NEW M3 ( 171081 64764 ) VIA34
-      NEW M3 ( 177921 64668 ) VIA34
-      NEW M3 ( 176445 64668 ) VIA34
-      NEW M2 ( 177921 65529 ) VIA23
-      NEW M2 ( 171081 64647 ) VIA23
-      NEW M2 ( 176445 61875 ) VIA23
-      NEW M2 ( 176445 61137 ) VIA23
-      NEW M1 ( 177957 65529 ) VIA12
-      NEW M1 ( 171045 64647 ) VIA12
-      NEW M1 ( 175797 61875 ) VIA12 ;
-    - _000151_ ( _063444_ B ) ( g_lane\[1\].u_lane.u_segment_writer.slot_kind_q\[0\]$_DFFE_PP_ QN ) ( rebuffer2925 A ) ( g_lane\[1\].u_lane.u_segment_writer.slot_length_q\[4\]$_DFFE_PP_ SI ) + USE SIGNAL
-      + ROUTED M5 ( 148332 64976 ) RECT ( -12 15 12 28 ) 
-      NEW M5 ( 126636 64976 ) RECT ( -12 15 12 41 ) 
-      NEW M2 ( 115569 57465 ) RECT ( -23 -9 -5 9 ) 
-      NEW M6 ( 126636 64976 ) ( 148332 * )
-      NEW M5 ( 148332 64908 ) ( * 64976 )
-      NEW M5 ( 126636 64956 ) ( * 64976 )
-      NEW M5 ( 116844 58188 ) ( * 64860 )
-      NEW M4 ( 117225 64956 ) ( 126636 * )
-      NEW M4 ( 148332 64908 ) ( 148653 * )
-      NEW M4 ( 116844 64860 ) ( 117225 * )
-      NEW M4 ( 115569 58188 ) ( 116844 * )
-      NEW M4 ( 113265 58188 ) ( 115569 * )
-      NEW M3 ( 148653 64908 ) ( * 64917 )
-      NEW M3 ( 117225 64881 ) ( * 64956 )
-      NEW M3 ( 117225 64860 ) ( * 64881 )
-      NEW M3 ( 115569 57465 ) ( * 58188 )
-      NEW M3 ( 113265 58188 ) ( * 58203 )
-      NEW M2 ( 148653 64917 ) ( 148689 * )
-      NEW M2 ( 117225 64881 ) ( 117261 * )
-      NEW M2 ( 115569 57465 ) ( 116127 * )
-      NEW M5 ( 148332 64976 ) VIA56
-      NEW M5 ( 126636 64976 ) VIA56
-      NEW M4 ( 126636 64956 ) VIA45
-      NEW M4 ( 148332 64908 ) VIA45
-      NEW M4 ( 116844 64860 ) VIA45
-      NEW M4 ( 116844 58188 ) VIA45
-      NEW M3 ( 117225 64956 ) VIA34
-      NEW M3 ( 148653 64908 ) VIA34
-      NEW M3 ( 117225 64860 ) VIA34
-      NEW M3 ( 115569 58188 ) VIA34
-      NEW M3 ( 113265 58188 ) VIA34
-      NEW M2 ( 148653 64917 ) VIA23
-      NEW M2 ( 117225 64881 ) VIA23
-      NEW M2 ( 113265 58203 ) VIA23
-      NEW M2 ( 115569 57465 ) VIA23
-      NEW M1 ( 148689 64917 ) VIA12
-      NEW M1 ( 117261 64881 ) VIA12
-      NEW M1 ( 116127 57465 ) VIA12 ;
-    - _000152_ ( _063444_ A ) ( g_lane\[1\].u_lane.u_segment_writer.slot_kind_q\[1\]$_DFFE_PP_ QN ) ( rebuffer2926 A ) ( g_lane\[1\].u_lane.u_segment_writer.slot_pass_q\[4\]$_DFFE_PP_ SI ) + USE SIGNAL
-      + ROUTED M2 ( 114399 59859 ) RECT ( 5 -9 41 9 ) 
-      NEW M5 ( 126540 64860 ) ( * 65052 )
-      NEW M4 ( 126540 65052 ) ( 131049 * )
-      NEW M4 ( 131049 64908 ) ( 142353 * )
-      NEW M4 ( 117333 64860 ) ( 126540 * )
-      NEW M4 ( 114057 64188 ) ( 117333 * )
-      NEW M3 ( 142353 64908 ) ( * 64917 )
-      NEW M3 ( 131049 64908 ) ( * 65052 )
-      NEW M3 ( 117333 64845 ) ( * 64860 )
-      NEW M3 ( 117333 64188 ) ( * 64845 )
-      NEW M3 ( 114309 59859 ) ( * 62217 )
-      NEW M3 ( 114057 63837 ) ( * 64188 )
-      NEW M3 ( 114057 62217 ) ( * 63837 )
-      NEW M2 ( 142353 64917 ) ( 142371 * )
-      NEW M2 ( 117333 64845 ) ( 117369 * )
-      NEW M2 ( 114021 63837 ) ( 114057 * )
-      NEW M2 ( 114057 62217 ) ( 114309 * )
-      NEW M2 ( 114309 59859 ) ( 114399 * )
-      NEW M4 ( 126540 65052 ) VIA45
-      NEW M4 ( 126540 64860 ) VIA45
-      NEW M3 ( 131049 65052 ) VIA34
-      NEW M3 ( 142353 64908 ) VIA34
-      NEW M3 ( 131049 64908 ) VIA34
-      NEW M3 ( 117333 64860 ) VIA34
-      NEW M3 ( 117333 64188 ) VIA34
-      NEW M3 ( 114057 64188 ) VIA34
-      NEW M2 ( 142353 64917 ) VIA23
-      NEW M2 ( 117333 64845 ) VIA23
-      NEW M2 ( 114057 63837 ) VIA23
-      NEW M2 ( 114309 62217 ) VIA23
-      NEW M2 ( 114057 62217 ) VIA23
-      NEW M2 ( 114309 59859 ) VIA23
-      NEW M1 ( 142371 64917 ) VIA12
-      NEW M1 ( 117369 64845 ) VIA12
-      NEW M1 ( 114399 59859 ) VIA12 ;
-    - _000168_ ( _099629_ A1 ) ( g_lane\[1\].u_lane.u_segment_writer.slot_pass_q\[1\]$_DFFE_PP_ QN ) ( g_lane\[1\].u_lane.u_segment_writer.slot_pass_q\[2\]$_DFFE_PP_ SI ) + USE SIGNAL
-      + ROUTED M5 ( 175644 68048 ) RECT ( -12 15 12 41 ) 
-      NEW M5 ( 120012 68240 ) RECT ( -12 15 12 28 ) 
-      NEW M7 ( 148112 68048 ) ( * 68240 )
-      NEW M6 ( 120012 68240 ) ( 148112 * )
-      NEW M6 ( 148112 68048 ) ( 175644 * )
-      NEW M5 ( 175644 68028 ) ( * 68048 )
-      NEW M5 ( 120012 68028 ) ( * 68240 )
-      NEW M4 ( 175644 68028 ) ( 178821 * )
-      NEW M4 ( 116001 68028 ) ( 120012 * )
-      NEW M3 ( 178821 68028 ) ( * 68391 )
-      NEW M3 ( 116001 67923 ) ( * 68028 )
-      NEW M3 ( 116001 67815 ) ( * 67923 )
-      NEW M2 ( 178821 68391 ) ( 179415 * )
-      NEW M2 ( 115317 67815 ) ( 116001 * )
-      NEW M6 ( 148112 68240 ) VIA67
-      NEW M6 ( 148112 68048 ) VIA67
-      NEW M5 ( 120012 68240 ) VIA56
-      NEW M5 ( 175644 68048 ) VIA56
-      NEW M4 ( 175644 68028 ) VIA45
-      NEW M4 ( 120012 68028 ) VIA45
-      NEW M3 ( 178821 68028 ) VIA34
-      NEW M3 ( 116001 68028 ) VIA34
-      NEW M2 ( 178821 68391 ) VIA23
-      NEW M2 ( 116001 67923 ) VIA23
-      NEW M2 ( 116001 67815 ) VIA23
-      NEW M1 ( 179415 68391 ) VIA12
-      NEW M1 ( 115317 67815 ) VIA12 ;
+    - _000061_ ( _062210_ A ) ( u_packer.queue_q\[60\]$_DFFE_PP_ QN ) ( u_packer.queue_q\[62\]$_DFFE_PP_ SI ) ( u_packer.block_sent_q$_SDFF_PP0_ SI ) + USE SIGNAL
+      + ROUTED M5 ( 251484 77868 ) ( * 77964 )
+      NEW M5 ( 247116 77868 ) ( * 78540 )
+      NEW M4 ( 245133 78540 ) ( 247116 * )
+      NEW M4 ( 251484 77964 ) ( 252945 * )
+      NEW M4 ( 247116 77868 ) ( 251484 * )
+      NEW M3 ( 252945 77877 ) ( * 78054 )
+      NEW M3 ( 245133 78525 ) ( * 78540 )
+      NEW M3 ( 243873 77985 ) ( * 78525 )
+      NEW M2 ( 244485 78525 ) ( 245133 * )
+      NEW M2 ( 243873 78525 ) ( 244485 * )
+      NEW M2 ( 243729 77985 ) ( 243873 * )
+      NEW M4 ( 247116 78540 ) VIA45
+      NEW M4 ( 251484 77964 ) VIA45
+      NEW M4 ( 251484 77868 ) VIA45
+      NEW M4 ( 247116 77868 ) VIA45
+      NEW M3 ( 245133 78540 ) VIA34
+      NEW M3 ( 252945 77964 ) VIA34
+      NEW M2 ( 245133 78525 ) VIA23
+      NEW M2 ( 243873 78525 ) VIA23
+      NEW M2 ( 243873 77985 ) VIA23
+      NEW M2 ( 252945 77877 ) VIA23
+      NEW M1 ( 244485 78525 ) VIA12
+      NEW M1 ( 243729 77985 ) VIA12 ;
+    - _000070_ ( _072478_ A ) ( u_packer.queue_q\[69\]$_DFFE_PP_ QN ) + USE SIGNAL
+      + ROUTED M5 ( 242316 83004 ) ( * 83100 )
+      NEW M4 ( 242073 83100 ) ( 242316 * )
+      NEW M4 ( 242316 83004 ) ( 245961 * )
+      NEW M3 ( 245961 82125 ) ( * 83004 )
+      NEW M3 ( 245961 82035 ) ( * 82125 )
+      NEW M3 ( 242073 83043 ) ( * 83100 )
+      NEW M2 ( 245961 82125 ) ( 245997 * )
+      NEW M2 ( 245889 82035 ) ( 245961 * )
+      NEW M4 ( 242316 83100 ) VIA45
+      NEW M4 ( 242316 83004 ) VIA45
+      NEW M3 ( 242073 83100 ) VIA34
+      NEW M3 ( 245961 83004 ) VIA34
+      NEW M2 ( 242073 83043 ) VIA23
+      NEW M2 ( 245961 82125 ) VIA23
+      NEW M2 ( 245961 82035 ) VIA23
+      NEW M1 ( 245997 82125 ) VIA12
+      NEW M1 ( 245889 82035 ) VIA12 ;
+    - _000117_ ( _065199_ A ) ( u_packer.queue_q\[116\]$_DFFE_PP_ QN ) ( hold4255 A ) + USE SIGNAL
+      + ROUTED M2 ( 256581 80235 ) RECT ( 5 -9 23 9 ) 
+      NEW M5 ( 257628 70092 ) ( * 78156 )
+      NEW M4 ( 257157 78156 ) ( 257628 * )
+      NEW M4 ( 257628 70092 ) ( 259425 * )
+      NEW M3 ( 259425 70083 ) ( * 70092 )
+      NEW M3 ( 257157 78156 ) ( * 80145 )
+      NEW M3 ( 256581 80145 ) ( * 80235 )
+      NEW M2 ( 256635 80145 ) ( 257157 * )
+      NEW M2 ( 256581 80145 ) ( 256635 * )
+      NEW M2 ( 259425 70083 ) ( 259443 * )
+      NEW M4 ( 257628 78156 ) VIA45
+      NEW M4 ( 257628 70092 ) VIA45
+      NEW M3 ( 257157 78156 ) VIA34
+      NEW M3 ( 259425 70092 ) VIA34
+      NEW M2 ( 256581 80235 ) VIA23
+      NEW M2 ( 257157 80145 ) VIA23
+      NEW M2 ( 256581 80145 ) VIA23
+      NEW M2 ( 259425 70083 ) VIA23
+      NEW M1 ( 256581 80235 ) VIA12
+      NEW M1 ( 256635 80145 ) VIA12
+      NEW M1 ( 259443 70083 ) VIA12 ;
+    - _000125_ ( _062230_ A ) ( u_packer.queue_q\[124\]$_DFFE_PP_ QN ) ( hold3741 A ) + USE SIGNAL
+      + ROUTED M2 ( 252477 79065 ) RECT ( 5 -9 23 9 ) 
+      NEW M5 ( 252108 41424 ) RECT ( -12 -28 12 -15 ) 
+      NEW M5 ( 251388 41424 ) RECT ( -12 15 12 28 ) 
+      NEW M5 ( 251388 38800 ) RECT ( -12 -28 12 -15 ) 
+      NEW M4 ( 247836 38748 ) RECT ( 11 -12 61 12 ) 
+      NEW M2 ( 247833 38763 ) RECT ( 5 -9 23 9 ) 
+      NEW M5 ( 247836 38800 ) RECT ( -12 15 12 28 ) 
+      NEW M6 ( 251388 41424 ) ( 252108 * )
+      NEW M6 ( 247836 38800 ) ( 251388 * )
+      NEW M5 ( 252108 41424 ) ( * 74556 )
+      NEW M5 ( 251388 38800 ) ( * 41424 )
+      NEW M5 ( 247836 38748 ) ( * 38800 )
+      NEW M4 ( 252108 74556 ) ( 252477 * )
+      NEW M4 ( 247833 38748 ) ( 247836 * )
+      NEW M3 ( 252477 79065 ) ( * 79155 )
+      NEW M3 ( 252477 74556 ) ( * 79065 )
+      NEW M3 ( 247833 38748 ) ( * 38763 )
+      NEW M2 ( 252477 79155 ) ( 252909 * )
+      NEW M2 ( 247779 38763 ) ( 247833 * )
+      NEW M5 ( 252108 41424 ) VIA56
+      NEW M5 ( 251388 41424 ) VIA56
+      NEW M5 ( 251388 38800 ) VIA56
+      NEW M5 ( 247836 38800 ) VIA56
+      NEW M4 ( 252108 74556 ) VIA45
+      NEW M4 ( 247836 38748 ) VIA45
+      NEW M3 ( 252477 74556 ) VIA34
+      NEW M3 ( 247833 38748 ) VIA34
+      NEW M2 ( 252477 79155 ) VIA23
+      NEW M2 ( 252477 79065 ) VIA23
+      NEW M2 ( 247833 38763 ) VIA23
+      NEW M1 ( 252909 79155 ) VIA12
+      NEW M1 ( 252477 79065 ) VIA12
+      NEW M1 ( 247779 38763 ) VIA12 ;
+    - _000132_ ( _096019_ B1 ) ( _063452_ A ) ( _062551_ A ) ( u_packer.write_ptr_q\[3\]$_DFFE_PP_ QN ) ( hold4568 A ) + USE SIGNAL
+      + ROUTED M2 ( 236493 123615 ) RECT ( 5 -9 23 9 ) 
+      NEW M5 ( 230796 123216 ) RECT ( -12 -28 12 -15 ) 
+      NEW M4 ( 209820 115212 ) RECT ( 11 -12 61 12 ) 
+      NEW M2 ( 209817 115209 ) RECT ( 5 -9 23 9 ) 
+      NEW M5 ( 209820 123216 ) RECT ( -12 15 12 28 ) 
+      NEW M3 ( 209817 115212 ) RECT ( -9 8 9 20 ) 
+      NEW M6 ( 209820 123216 ) ( 230796 * )
+      NEW M5 ( 230796 123216 ) ( * 123516 )
+      NEW M5 ( 209820 115212 ) ( * 123216 )
+      NEW M4 ( 234045 123516 ) ( 236493 * )
+      NEW M4 ( 230796 123516 ) ( 234045 * )
+      NEW M4 ( 209817 115212 ) ( 209820 * )
+      NEW M3 ( 236493 123615 ) ( * 125055 )
+      NEW M3 ( 236493 123516 ) ( * 123615 )
+      NEW M3 ( 234045 123543 ) ( * 124551 )
+      NEW M3 ( 234045 123516 ) ( * 123543 )
+      NEW M3 ( 209817 115209 ) ( * 115212 )
+      NEW M2 ( 236493 125055 ) ( 236655 * )
+      NEW M2 ( 233577 124551 ) ( 234045 * )
+      NEW M2 ( 234045 123543 ) ( 234063 * )
+      NEW M5 ( 230796 123216 ) VIA56
+      NEW M5 ( 209820 123216 ) VIA56
+      NEW M4 ( 230796 123516 ) VIA45
+      NEW M4 ( 209820 115212 ) VIA45
+      NEW M3 ( 236493 123516 ) VIA34
+      NEW M3 ( 234045 123516 ) VIA34
+      NEW M3 ( 209817 115212 ) VIA34
+      NEW M2 ( 236493 125055 ) VIA23
+      NEW M2 ( 234045 124551 ) VIA23
+      NEW M2 ( 236493 123615 ) VIA23
+      NEW M2 ( 234045 123543 ) VIA23
+      NEW M2 ( 209817 115209 ) VIA23
+      NEW M1 ( 236655 125055 ) VIA12
+      NEW M1 ( 233577 124551 ) VIA12
+      NEW M1 ( 236493 123615 ) VIA12
+      NEW M1 ( 234063 123543 ) VIA12
+      NEW M1 ( 209817 115209 ) VIA12 ;
+    - _000139_ ( _062558_ A ) ( u_packer.read_ptr_q\[2\]$_DFFE_PP_ QN ) ( u_packer.read_ptr_q\[4\]$_DFFE_PP_ SI ) + USE SIGNAL
+      + ROUTED M3 ( 233649 122463 ) RECT ( -9 5 9 17 ) 
+      NEW M5 ( 235980 115884 ) ( * 122460 )
+      NEW M4 ( 233649 122460 ) ( 235980 * )
+      NEW M4 ( 235980 115884 ) ( 236565 * )
+      NEW M3 ( 236565 115641 ) ( * 115884 )
+      NEW M3 ( 233649 122460 ) ( * 122463 )
+      NEW M2 ( 236601 115641 ) ( 236817 * )
+      NEW M2 ( 236565 115641 ) ( 236601 * )
+      NEW M4 ( 235980 122460 ) VIA45
+      NEW M4 ( 235980 115884 ) VIA45
+      NEW M3 ( 233649 122460 ) VIA34
+      NEW M3 ( 236565 115884 ) VIA34
+      NEW M2 ( 233649 122463 ) VIA23
+      NEW M2 ( 236565 115641 ) VIA23
+      NEW M1 ( 236817 115641 ) VIA12
+      NEW M1 ( 236601 115641 ) VIA12 ;
 END NETS
 END DESIGN
