@@ -3,11 +3,6 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Spare flip-flop clocks
-# ----------------------------------------------------------------------------
-source [file join [file dirname [info script]] spare_clocks.tcl]
-
-# ----------------------------------------------------------------------------
 # Scan order
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] scan_reorder.tcl]
@@ -18,6 +13,7 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 # Port budgets now count from the mean arrival of each clock at its registers.
 set ::clock_tree_built 1
 source $::env(SLOPE_SDC)
+source [file join [file dirname [info script]] spare_clocks.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,28 +1,82 @@
 # ============================================================================
-# spare_clocks.tcl : spare flip-flops onto the nearest clk leaf
+# spare_clocks.tcl : spare flip-flops onto nearby clk leaves
 # ============================================================================
+# Sourced once the tree is built and the constraints are read. A spare
+# flip-flop's data stays tied, so any leaf of clk serves it, gated or not.
+# Each one takes the leaf with the nearest sink among the leaves that clock
+# no port register and no macro, one spare a leaf where the count allows.
+# Spares hung on the few ungated leaves, three or four to a leaf and far from
+# some of them, made those leaves late enough to break the clk port skew and
+# the macros' clock offset in trial layouts.
 
 set block [ord::get_db_block]
 
-# Leaf nets of the free-running clock, by the place of their buffer
-set leaves {}
-foreach net [$block getNets] {
-  if {![string match "clknet_leaf_*_clk_root" [$net getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend leaves [list $net $x $y]
+# The root of a clock net, through buffers, inverters and clock gates
+proc spare_clock_root {net} {
+  for {set step 0} {$step < 40} {incr step} {
+    set name [$net getName]
+    if {$name eq "clk_root" || $name eq "clk" || $name eq "pclk"} {
+      return $name
     }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set next ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq ""} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+# Registers at the ports
+set port_cells [concat \
+  [get_fanout -from [get_ports {coef_valid coef_sob coef_data* strm_ready}] -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports {coef_ready strm_valid strm_data* strm_kind* strm_lane* strm_tag* strm_pass* strm_bytes* strm_len* strm_dist*}] -startpoints_only -only_cells]]
+array set port_register {}
+foreach cell $port_cells {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL"} {
+    set port_register([$inst getName]) 1
+  }
+}
+if {[array size port_register] == 0} {
+  error "spare_clocks: no register found at the ports"
+}
+
+# Leaves of clk with the places of their sinks
+set leaves {}
+set barred 0
+foreach net [$block getNets] {
+  if {![string match "clknet_leaf_*" [$net getName]]} continue
+  if {[spare_clock_root $net] ne "clk_root"} continue
+  set sinks {}
+  set open 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [info exists port_register([$inst getName])]} {
+      set open 0
+      break
+    }
+    lappend sinks {*}[$inst getLocation]
+  }
+  if {$open} {
+    lappend leaves [list $net $sinks]
+  } else {
+    incr barred
   }
 }
 if {[llength $leaves] == 0} {
-  error "spare_clocks: no leaf net of clk_root"
+  error "spare_clocks: no open leaf of clk"
 }
 
-# Each spare flip-flop's CLK joins the nearest leaf that is not yet full,
-# and a leaf takes as few spares as the count allows (two for 100 spares on
-# about 90 leaves). In a trial layout, four spares on each of 25 leaves
-# took about 200 more hold buffers than spares left unclocked.
 set spares {}
 foreach inst [$block getInsts] {
   if {[string match "spare_*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
@@ -30,8 +84,11 @@ foreach inst [$block getInsts] {
   }
 }
 set per_leaf [expr {int(ceil(double([llength $spares]) / [llength $leaves]))}]
+
+# Each spare flip-flop's CLK
 array set taken {}
 set joined 0
+set worst_d 0
 foreach inst $spares {
   set clock_pin [$inst findITerm CLK]
   if {[$clock_pin getNet] ne "NULL"} {
@@ -41,23 +98,23 @@ foreach inst $spares {
   set best ""
   set best_d 1e18
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign $leaf net sinks
     if {[info exists taken([$net getName])] && $taken([$net getName]) >= $per_leaf} continue
-    set d [expr {abs($x - $fx) + abs($y - $fy)}]
-    if {$d < $best_d} {
-      set best_d $d
-      set best $net
+    foreach {x y} $sinks {
+      set d [expr {abs($x - $fx) + abs($y - $fy)}]
+      if {$d < $best_d} {
+        set best_d $d
+        set best $net
+      }
     }
   }
   if {$best eq ""} {
-    error "spare_clocks: every clk leaf is full"
+    error "spare_clocks: every open clk leaf is full"
   }
   $clock_pin connect $best
-  if {[info exists taken([$best getName])]} {
-    incr taken([$best getName])
-  } else {
-    set taken([$best getName]) 1
-  }
+  incr taken([$best getName])
+  set worst_d [expr {max($worst_d, $best_d)}]
   incr joined
 }
-puts "spare_clocks: $joined spare flip-flops joined [array size taken] of [llength $leaves] clk leaves, at most $per_leaf each"
+puts [format "spare_clocks: %d spare flip-flops on %d of %d open clk leaves (%d barred), at most %d each, %.1f um at most from a sink" \
+  $joined [array size taken] [llength $leaves] $barred $per_leaf [expr {double($worst_d) / [$block getDefUnits]}]]
