@@ -1144,8 +1144,7 @@ The base layout of release 1.2 places 26 islands, 520 cells or 0.83% of its
 placed cells. Their area and leakage are given in the run record of the
 base layout (run r6). A tied spare gate has no switching power. The 104
 spare flip-flops are sinks of the ``clk`` tree (section 9.5), so each takes
-the clock-pin power of one register of the free-running clock while its data
-stays tied.
+the clock-pin power of one register of its leaf while its data stays tied.
 
 9.4 Islands
 -----------
@@ -1195,14 +1194,18 @@ D, SI and SE too. Outputs are left open. The gates, the tie cells and the
 tie nets are dont_touch, so that repair neither sizes nor removes them.
 
 A spare flip-flop's CLK is left open until the ``clk`` tree is built, and
-then joins the nearest leaf net of the free-running clock that holds fewer
-than its share of spares (three per leaf at most, ``flow/spare_clocks.tcl``).
-A tied clock pin was tried first and rejected, because sign-off wants every
-register clocked in every mode and a register pin on a tie net is an
-undriven clock. Spares joined to ``clk`` before the tree was built took
-part in balancing it, and that layout took 2,433 hold buffers against 1,595
-in release 1.1, so they join after the tree. The flip-flops are left free
-of dont_touch, because the tree builder stops on a dont_touch flip-flop.
+then joins the leaf of ``clk`` with the nearest sink, gated or not, among
+the leaves that clock no register at a port and no macro, one spare a leaf
+(``flow/spare_clocks.tcl``). Its data is tied, so the gate of its leaf does
+not matter. A tied clock pin was tried first and rejected, because sign-off
+wants every register clocked in every mode and a register pin on a tie net
+is an undriven clock. Spares joined to ``clk`` before the tree was built
+took part in balancing it, and that layout took 2,433 hold buffers against
+1,595 in release 1.1. Spares joined to the nearest ungated leaves, three or
+four a leaf, made those leaves late, and the clk port skew reached 42 to
+86 ps in four trial layouts against the limit of 30 ps. The flip-flops are
+left free of dont_touch, because the tree builder stops on a dont_touch
+flip-flop.
 
 A fix that uses a spare flip-flop moves its CLK from its ``clk`` leaf to the
 leaf net of the gate that clocks its bank, so that the new register shares
@@ -1228,7 +1231,7 @@ Ties              a spare input other than CLK is not on the island's net
                   ``spare_NN_lo``, a spare output is connected, or a cell
                   outside the island is on that net
 Clock             a spare flip-flop's CLK is not driven from ``clk`` through
-                  buffers and inverters alone
+                  buffers, inverters and clock gates alone
 dont_touch        a spare gate, a tie cell or a tie net is not dont_touch, or
                   a spare flip-flop is
 Reach (rule 3)    the centre of a register lies more than 45 um (Manhattan)

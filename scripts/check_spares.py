@@ -35,7 +35,7 @@ HALO        = 6.0      # um, spare cell to macro
 CHANNEL     = 12.0     # um, macros on both sides of a spare
 SPARE_NAME  = re.compile(r"^spare_(\d+)_(?:(tielo)|([a-z0-9]+)_(\d+))$")
 REGISTER    = re.compile(r"^(SDF|DFF)")
-CLOCK_CHAIN = re.compile(r"^(BUF|INV|HB|CKINV)")
+CLOCK_CHAIN = re.compile(r"^(BUF|INV|HB|CKINV|ICG)")
 MAP_LINE    = re.compile(r"^(anchor|spare|connect|scan) ")
 
 failures = []
@@ -231,7 +231,7 @@ def check_mix(islands):
 
 
 def clock_source(design, masters, net):
-    """Follows a clock net up through buffers and inverters to its root."""
+    """Follows a clock net up through buffers, inverters and clock gates to its root."""
     seen = set()
     while net not in seen:
         seen.add(net)
@@ -245,6 +245,8 @@ def clock_source(design, masters, net):
         if not CLOCK_CHAIN.match(master):
             return f"net {net} is driven by {inst} ({master})"
         inputs = [pin for pin, (direction, use) in masters[master]["pins"].items() if direction == "INPUT"]
+        if master.startswith("ICG"):
+            inputs = ["CLK"]
         net = design["pin_nets"].get((inst, inputs[0])) if len(inputs) == 1 else None
         if net is None:
             return f"clock buffer {inst} has an open input"
