@@ -132,8 +132,8 @@ early: place
 
 ci-flow: synth check-floorplan test-check-floorplan early
 
-.PHONY: ci model-test bench
-ci: model-test bench bench-eco test-fence-bench xcheck ci-flow equiv-place test-check-spares test-compare-wiring
+.PHONY: ci model-test bench bench-eco bench-metal
+ci: model-test bench bench-eco bench-metal test-fence-bench xcheck ci-flow equiv-place test-check-spares test-compare-wiring
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -145,6 +145,10 @@ bench:
 # The ECO revision's bench on its patched copy
 bench-eco: eco-src
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco -j 4
+
+# The metal-only revision's bench, and its fence testbench in the coverage run
+bench-metal: metal-src
+	signoff run signoff/$(DESIGN)_metal_eco.toml --only lock,design,bench,coverage --out build/signoff/ci_metal_eco -j 4
 
 # ----------------------------------------------------------------------------
 # Fence testbench
@@ -190,31 +194,51 @@ test-fence-bench: metal-src eco-src
 # The whole sign-off command on each revision's routed design, then the
 # project's own checks of what it does not measure. The ECO revision is laid
 # out on the base's final database.
-.PHONY: signoff own-checks signoff-eco own-checks-eco
+.PHONY: signoff own-checks signoff-eco own-checks-eco signoff-metal own-checks-metal
 signoff: final
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) -j 6
 	$(MAKE) own-checks
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-metal
 
-ECO_RUN = FLOW_BUILD=$(ECO_FLOW) RESULTS=$(ECO_RESULTS)
+ECO_RUN   = FLOW_BUILD=$(ECO_FLOW) RESULTS=$(ECO_RESULTS)
+METAL_RUN = FLOW_BUILD=$(METAL_FLOW) RESULTS=$(METAL_RESULTS)
 
 signoff-eco: eco-final
 	signoff run signoff/$(DESIGN)_eco.toml -D base=$(RESULTS) -D flow=$(ECO_FLOW) -j 6
 	$(MAKE) own-checks-eco
 
-# The release bars on both revisions (nothing may be open), once both are laid
-# out; each revision's run writes to its own folder.
+# The metal-only revision starts from the ECO revision's routed database.
+signoff-metal: metal-final metal-synth
+	signoff run signoff/$(DESIGN)_metal_eco.toml -D base=$(ECO_RESULTS) -D flow=$(METAL_FLOW) -j 6
+	$(MAKE) own-checks-metal
+
+# The release bars on the three revisions (nothing may be open), then the
+# project's own checks, in one pass; each revision's run writes to its own
+# folder.
 .PHONY: release
-release: final eco-final
+release: final eco-final metal-final metal-synth
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --release -j 6 --out build/signoff/release
 	signoff run signoff/$(DESIGN)_eco.toml -D base=$(RESULTS) -D flow=$(ECO_FLOW) --release -j 6 \
 	  --out build/signoff/release_eco
+	signoff run signoff/$(DESIGN)_metal_eco.toml -D base=$(ECO_RESULTS) -D flow=$(METAL_FLOW) --release -j 6 \
+	  --out build/signoff/release_metal_eco
+	$(MAKE) own-checks own-checks-eco own-checks-metal
 
 own-checks-eco: check-frozen test-check-frozen eco-equiv
 	$(MAKE) $(ECO_RUN) xcheck-netlist check-channels check-clocks check-cells scan-shift scan-shift-broken
 
+own-checks-metal: check-spares-metal test-check-spares metal-wiring metal-equiv
+	$(MAKE) $(METAL_RUN) xcheck-netlist check-channels check-clocks check-cells scan-shift scan-shift-broken
+
+# Layers whose wiring the metal-only change touched, from the ECO revision's
+# routed DEF to its own
+.PHONY: metal-wiring
+metal-wiring: $(METAL_RESULTS)/6_final.def
+	$(MAKE) compare-wiring START_DEF=$(ECO_RESULTS)/6_final.def FINAL_DEF=$(METAL_RESULTS)/6_final.def
+
 own-checks: xcheck xcheck-netlist check-channels check-clocks check-floorplan check-cells test-check-cells \
-            scan-shift scan-shift-broken
+            check-spares scan-shift scan-shift-broken
 
 # Placed cells against the corrected plan (specification, section 3.6)
 PLANNED_CELLS := 61500
