@@ -37,6 +37,7 @@ UNIT_COLOURS = [
     ("packer",              0xCC3311),
     ("regs",                0xCCBB44),
     ("other top",           0x7F5F3F),
+    ("spare cells",         0xFF00FF),
     ("clock and scan trees", 0x505050),
     ("repair buffers",      0xB4B4B4),
     ("logic not reached",   0xDDDDDD),
@@ -246,6 +247,8 @@ def placed_box(x, y, orient, size):
 # ----------------------------------------------------------------------------
 def named_unit(name):
     name = name.replace("\\", "")
+    if name.startswith("spare_"):
+        return "spare cells"
     lane = LANE_NAMES.match(name)
     if lane:
         return f"lane {lane.group(1)}"
@@ -278,7 +281,7 @@ def attribute_units(components, nets):
             for name in pins:
                 nets_of[name].append(number)
 
-    frontier = [name for name, found in unit.items() if found != "clock and scan trees"]
+    frontier = [name for name, found in unit.items() if found not in ("clock and scan trees", "spare cells")]
     while frontier:
         votes = collections.defaultdict(collections.Counter)
         for name in frontier:
