@@ -214,16 +214,22 @@ signoff-metal: metal-final metal-synth
 	$(MAKE) own-checks-metal
 
 # The release bars on the three revisions (nothing may be open), then the
-# project's own checks, in one pass; each revision's run writes to its own
-# folder.
-.PHONY: release
-release: final eco-final metal-final metal-synth
-	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --release -j 6 --out build/signoff/release
-	signoff run signoff/$(DESIGN)_eco.toml -D base=$(RESULTS) -D flow=$(ECO_FLOW) --release -j 6 \
-	  --out build/signoff/release_eco
-	signoff run signoff/$(DESIGN)_metal_eco.toml -D base=$(ECO_RESULTS) -D flow=$(METAL_FLOW) --release -j 6 \
-	  --out build/signoff/release_metal_eco
+# project's own checks, in one pass. Each revision's run writes to its own
+# folder, so that make -j 3 release runs them side by side.
+.PHONY: release release-base release-eco release-metal
+release: release-base release-eco release-metal
 	$(MAKE) own-checks own-checks-eco own-checks-metal
+
+release-base: final
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --release -j 5 --out build/signoff/release
+
+release-eco: eco-final
+	signoff run signoff/$(DESIGN)_eco.toml -D base=$(RESULTS) -D flow=$(ECO_FLOW) --release -j 5 \
+	  --out build/signoff/release_eco
+
+release-metal: metal-final metal-synth
+	signoff run signoff/$(DESIGN)_metal_eco.toml -D base=$(ECO_RESULTS) -D flow=$(METAL_FLOW) --release -j 5 \
+	  --out build/signoff/release_metal_eco
 
 own-checks-eco: check-frozen test-check-frozen eco-equiv
 	$(MAKE) $(ECO_RUN) xcheck-netlist check-channels check-clocks check-cells scan-shift scan-shift-broken

@@ -70,10 +70,23 @@ def build(patch):
     hold_flops = [patch.take("sdfh", near_hold, f"fence_hold_q[{lane}]") for lane in range(LANES)]
     shadow_flops = [patch.take("sdfh", near_shadow, f"fence_shadow_q[{lane}]") for lane in range(LANES)]
 
-    for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0), (shadow_flops, shadow_0)):
+    for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0)):
         for flop in flops:
             patch.connect(flop, "CLK", pin_net(analog, "CLK"))
+    for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0), (shadow_flops, shadow_0)):
+        for flop in flops:
             patch.connect(flop, "SE", pin_net(analog, "SE"))
+
+    # The shadow bank's spares lie some 60 um from the shadow gate, an ICGx2
+    # that clocks three registers. Hung on its output, their wires slowed its
+    # edge to 137 ps at SS and broke hold at two scan inputs behind it, so a
+    # spare buffer beside the gate drives them.
+    repeater = patch.take("buf", near_shadow, "shadow bank clock")
+    shadow_clock = patch.new_net("fence_shadow_clk")
+    patch.connect(repeater, "A", pin_net(shadow_0, "CLK"))
+    patch.connect(repeater, "Y", shadow_clock)
+    for flop in shadow_flops:
+        patch.connect(flop, "CLK", shadow_clock)
 
     # Outputs of the flip-flops, and their true values
     ctrl_not = []
@@ -97,10 +110,15 @@ def build(patch):
             nets.append(net)
 
     # CTRL: pwdata[4 + lane] unless prst, on the CTRL gate's clock
+    # pwdata[7:4] were unread, so no port buffer stands behind them yet
     for lane in range(LANES):
+        port_buffer = patch.take("buf", near_ctrl, f"pwdata[{4 + lane}] port buffer")
+        data = patch.new_net(f"pwdata_{4 + lane}")
+        patch.connect(port_buffer, "A", f"pwdata[{4 + lane}]")
+        patch.connect(port_buffer, "Y", data)
         gate = patch.take("and2", near_ctrl, f"fence_q[{lane}] data")
         net = patch.new_net(f"fence_d_{lane}")
-        patch.connect(gate, "A", f"pwdata[{4 + lane}]")
+        patch.connect(gate, "A", data)
         patch.connect(gate, "B", not_prst)
         patch.connect(gate, "Y", net)
         patch.connect(ctrl_flops[lane], "D", net)
@@ -172,4 +190,17 @@ def build(patch):
     # ------------------------------------------------------------------------
     for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0), (shadow_flops, shadow_0)):
         patch.stitch(analog, flops)
+
+    # The shadow bank is clocked through the repeater, later than the shadow
+    # register that feeds its first scan input, so that input takes the two
+    # hold delay cells of its island (-6.9 ps estimated without them).
+    first = shadow_flops[0]
+    net = patch.pin_nets[(first, "SI")]
+    for step in range(2):
+        pad = patch.take("hb1", patch.where(first), f"fence_shadow_q[0] scan hold {step}")
+        out = patch.new_net(f"fence_shadow_si_{step}")
+        patch.connect(pad, "A", net)
+        patch.connect(pad, "Y", out)
+        net = out
+    patch.connect(first, "SI", net)
 
