@@ -215,7 +215,8 @@ signoff-metal: metal-final metal-synth
 
 # The release bars on the three revisions (nothing may be open), then the
 # project's own checks, in one pass. Each revision's run writes to its own
-# folder, so that make -j 3 release runs them side by side.
+# folder, so that two can run side by side (make -j 2 release); three at
+# once, with a fourth run beside them, exceeded 47 GB.
 .PHONY: release release-base release-eco release-metal
 release: release-base release-eco release-metal
 	$(MAKE) own-checks own-checks-eco own-checks-metal

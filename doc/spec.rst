@@ -494,7 +494,12 @@ records run r5. After a freeze an RTL change needs a reason from a report, a
 review or a failing test.
 
 The row count is a multiple of 8 plus 4, so that macros abutting the top and
-bottom core edges have their M4 pins on tracks.
+bottom core edges have their M4 pins on tracks. That rounding sets the
+height, so the measured ratio is 1.58 : 1 for the core of release 1.1
+(264.44 x 167.40 um) and 1.57 : 1 for its die (266.60 x 169.56 um), against
+the 1.6 : 1 that sizes the outline. The area stays at 56% utilization,
+which is the figure that matters for routing, and release 1.2 keeps this
+die.
 
 4.2 Regions
 -----------
