@@ -238,6 +238,11 @@ own-checks-eco: check-frozen test-check-frozen eco-equiv
 own-checks-metal: check-spares-metal test-check-spares metal-wiring metal-equiv
 	$(MAKE) $(METAL_RUN) xcheck-netlist check-channels check-clocks check-cells scan-shift scan-shift-broken
 
+# Hand-off views of the metal-only revision
+.PHONY: views-metal
+views-metal: $(METAL_RESULTS)/6_final.odb
+	$(MAKE) -j 2 views VIEW_DB=$(METAL_RESULTS)/6_final.odb VIEW_OUT=$(METAL_BUILD)/views
+
 # Layers whose wiring the metal-only change touched, from the ECO revision's
 # routed DEF to its own
 .PHONY: metal-wiring

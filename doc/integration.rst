@@ -197,7 +197,10 @@ VIEW_OUT        $(FLOW_BUILD)/views                 folder of the views
 
 RESULTS is the results folder of the flow build folder FLOW_BUILD, so
 ``make views FLOW_BUILD=DIR`` serves a revision laid out in DIR. A database
-elsewhere is named directly, as in this example.
+elsewhere is named directly, as in this example. ``make views-metal`` writes
+the views of the metal-only revision into ``build/metal_eco/views``; it ran
+on the layout of run meco1, and its abstract holds VDD, VSS and the 323
+signal pins of the other revisions.
 
 .. code-block:: text
 
@@ -268,10 +271,12 @@ lane3_south_east_edge  230.68 - 265.52  1.08 - 43.08     4514    0         0
 
 From release 1.2 every revision carries the spare cells of the base layers
 (specification, section 9), so that a late fix can be wired in metal
-alone. They stand in islands of 24 cells in the logic of every unit, each
-island with four SDFHx1 flip-flops, 17 gates of eleven types, two HB1xp67
-hold delay cells and one TIELOx1 that ties every spare input. Every design
-register lies within 45 um of an island. ``make check-spares`` lists the
+alone. They stand in 26 islands of 20 cells in the logic of every unit,
+each island with four SDFHx1 flip-flops, 13 gates and buffers of nine types,
+two HB1xp67 hold delay cells and one TIELOx1 that ties every spare input.
+Every design register lies within 45 um of an island. Each spare flip-flop
+is clocked from a nearby leaf of ``clk`` that clocks no port register and no
+macro. ``make check-spares`` lists the
 islands of a layout, and the run record of the base layout gives their
 places.
 
@@ -285,9 +290,11 @@ beside that bank. The connections are made on the routed database of the
 revision that the fix starts from, only the touched nets are routed again,
 and no cell is added, moved or resized. The wiring comparison
 (``make compare-wiring``) then gives the metal and via layers that changed.
-The spares that LANE_FENCE used are listed in the specification, section
-10.5, and the islands that they emptied are no longer available to a
-later fix.
+The 50 spares that LANE_FENCE used are listed in the specification, section
+10.5. Islands 14, 15, 19 and 21 have no free flip-flop left, and with the
+fix in place 303 registers lie more than 45 um from an island that still
+has one (``make check-spares-metal``), so a later fix near the register
+block must reach farther.
 
 9. Programming LANE_FENCE
 =========================
