@@ -291,7 +291,7 @@ revision that the fix starts from, only the touched nets are routed again,
 and no cell is added, moved or resized. The wiring comparison
 (``make compare-wiring``) then gives the metal and via layers that changed.
 The 50 spares that LANE_FENCE used are listed in the specification, section
-10.5. Islands 14, 15, 19 and 21 have no free flip-flop left, and with the
+10.5. Islands 14 and 19 have no free flip-flop left, and with the
 fix in place 303 registers lie more than 45 um from an island that still
 has one (``make check-spares-metal``), so a later fix near the register
 block must reach farther.
