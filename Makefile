@@ -126,9 +126,11 @@ test-check-floorplan:
 	     || { echo "check_floorplan.py missed: $$rule"; exit 1; }; done
 	@echo "check_floorplan.py rejects $(BAD_FLOORPLAN) on every rule"
 
-# Sign-off's constraint and tap checks on the placed design, in both modes
-early: place
-	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --early $(RESULTS)/3_place.def
+# Sign-off's constraint and tap checks before routing, in both modes, on the
+# design with its tree, once the spare flip-flops have joined their clock
+# leaves (their clock pins are open in the placed design)
+early: cts
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --early $(RESULTS)/4_cts.def
 
 ci-flow: synth check-floorplan test-check-floorplan early
 
