@@ -6,7 +6,6 @@
 # proved equivalent to the resynthesized RTL afterwards.
 
 import random
-import re
 
 LANES = 4
 
@@ -67,46 +66,27 @@ def build(patch):
     # ------------------------------------------------------------------------
     # Register banks
     # ------------------------------------------------------------------------
-    # The shadow gate and the CTRL gate are ICGx2 cells, which can drive no
-    # long wire within the clock slew limit: a shadow bank 60 um away, even
-    # behind a spare buffer, broke it (90 ps at TT against 60) and hold
-    # behind the gate. The shadow bank therefore takes the spares nearest its
-    # gate, and the two APB banks, which lie farther, take the leaf of the
-    # free-running pclk nearest their island, the CTRL bank with its enable
-    # as a select in front of D.
-    shadow_flops = [patch.take("sdfh", near_shadow, f"fence_shadow_q[{lane}]") for lane in range(LANES)]
     ctrl_flops = [patch.take("sdfh", near_ctrl, f"fence_q[{lane}]") for lane in range(LANES)]
     hold_flops = [patch.take("sdfh", near_hold, f"fence_hold_q[{lane}]") for lane in range(LANES)]
+    shadow_flops = [patch.take("sdfh", near_shadow, f"fence_shadow_q[{lane}]") for lane in range(LANES)]
 
-    pclk_leaves = sorted({net for master, pins in instances.values() for net in pins.values()
-                          if re.fullmatch(r"clknet_leaf_\d+_pclk", net)})
-    if not pclk_leaves:
-        raise SystemExit("no leaf net of pclk")
-
-    def nearest_leaf(flops):
-        places = [patch.where(flop) for flop in flops]
-        centre = (sum(x for x, y in places) / len(places), sum(y for x, y in places) / len(places))
-        return min(pclk_leaves, key=lambda net: (patch.distance(patch.net_place(net), centre), net))
-
-    for flop in shadow_flops:
-        patch.connect(flop, "CLK", pin_net(shadow_0, "CLK"))
-    for flops in (ctrl_flops, hold_flops):
-        leaf = nearest_leaf(flops)
+    for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0)):
         for flop in flops:
-            patch.connect(flop, "CLK", leaf)
+            patch.connect(flop, "CLK", pin_net(analog, "CLK"))
     for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0), (shadow_flops, shadow_0)):
         for flop in flops:
             patch.connect(flop, "SE", pin_net(analog, "SE"))
 
-    # The CTRL gate's enable, from the gate that clocks ctrl_q
-    gate = simulation.drivers[pin_net(ctrl_0, "CLK")][0]
-    if not instances[gate][0].startswith("ICG"):
-        raise SystemExit(f"ctrl_q is clocked by {gate}, not by a clock gate")
-    ctrl_enable = pin_net(gate, "ENA")
-    enable_gate = patch.take("inv", near_ctrl, "CTRL enable inverse")
-    ctrl_enable_n = patch.new_net("ctrl_enable_n")
-    patch.connect(enable_gate, "A", ctrl_enable)
-    patch.connect(enable_gate, "Y", ctrl_enable_n)
+    # The shadow bank's spares lie some 60 um from the shadow gate, an ICGx2
+    # that clocks three registers. Hung on its output, their wires slowed its
+    # edge to 137 ps at SS and broke hold at two scan inputs behind it, so a
+    # spare buffer beside the gate drives them.
+    repeater = patch.take("buf", near_shadow, "shadow bank clock")
+    shadow_clock = patch.new_net("fence_shadow_clk")
+    patch.connect(repeater, "A", pin_net(shadow_0, "CLK"))
+    patch.connect(repeater, "Y", shadow_clock)
+    for flop in shadow_flops:
+        patch.connect(flop, "CLK", shadow_clock)
 
     # Outputs of the flip-flops, and their true values
     ctrl_not = []
@@ -129,7 +109,7 @@ def build(patch):
             patch.connect(gate, "Y", net)
             nets.append(net)
 
-    # CTRL: pwdata[4 + lane] unless prst when the CTRL gate opens, else held
+    # CTRL: pwdata[4 + lane] unless prst, on the CTRL gate's clock
     # pwdata[7:4] were unread, so no port buffer stands behind them yet
     for lane in range(LANES):
         port_buffer = patch.take("buf", near_ctrl, f"pwdata[{4 + lane}] port buffer")
@@ -137,17 +117,10 @@ def build(patch):
         patch.connect(port_buffer, "A", f"pwdata[{4 + lane}]")
         patch.connect(port_buffer, "Y", data)
         gate = patch.take("and2", near_ctrl, f"fence_q[{lane}] data")
-        written = patch.new_net(f"fence_written_{lane}")
+        net = patch.new_net(f"fence_d_{lane}")
         patch.connect(gate, "A", data)
         patch.connect(gate, "B", not_prst)
-        patch.connect(gate, "Y", written)
-        select = patch.take("ao22", patch.where(ctrl_flops[lane]), f"fence_q[{lane}] enable")
-        net = patch.new_net(f"fence_d_{lane}")
-        patch.connect(select, "A1", ctrl_enable)
-        patch.connect(select, "A2", written)
-        patch.connect(select, "B1", ctrl_enable_n)
-        patch.connect(select, "B2", ctrl_true[lane])
-        patch.connect(select, "Y", net)
+        patch.connect(gate, "Y", net)
         patch.connect(ctrl_flops[lane], "D", net)
 
     # Transfer source: CTRL at transfer_start, else held, 0 under prst
@@ -217,4 +190,17 @@ def build(patch):
     # ------------------------------------------------------------------------
     for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0), (shadow_flops, shadow_0)):
         patch.stitch(analog, flops)
+
+    # The shadow bank is clocked through the repeater, later than the shadow
+    # register that feeds its first scan input, so that input takes the two
+    # hold delay cells of its island (-6.9 ps estimated without them).
+    first = shadow_flops[0]
+    net = patch.pin_nets[(first, "SI")]
+    for step in range(2):
+        pad = patch.take("hb1", patch.where(first), f"fence_shadow_q[0] scan hold {step}")
+        out = patch.new_net(f"fence_shadow_si_{step}")
+        patch.connect(pad, "A", net)
+        patch.connect(pad, "Y", out)
+        net = out
+    patch.connect(first, "SI", net)
 

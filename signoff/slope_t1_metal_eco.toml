@@ -128,8 +128,8 @@ reason = "request and acknowledge toggles, the loaded level, lane status and the
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.hold_q", "spare_15_sdfh_0", "spare_15_sdfh_1", "spare_15_sdfh_2", "spare_15_sdfh_3"]
-reason = "the configuration word is held from the request toggle until the acknowledge returns, and the shadow loads on the synchronized toggle; the spare flip-flops of island 15 hold LANE_FENCE (fence_hold_q) (specification, section 10)"
+from   = ["u_regs.hold_q", "spare_19_sdfh_0", "spare_19_sdfh_1", "spare_19_sdfh_2", "spare_19_sdfh_3"]
+reason = "the configuration word is held from the request toggle until the acknowledge returns, and the shadow loads on the synchronized toggle; the spare flip-flops of island 19 hold LANE_FENCE (fence_hold_q) (specification, section 10)"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
