@@ -290,14 +290,13 @@ beside that bank. The connections are made on the routed database of the
 revision that the fix starts from, only the touched nets are routed again,
 and no cell is added, moved or resized. The wiring comparison
 (``make compare-wiring``) then gives the metal and via layers that changed.
-The 52 spares that LANE_FENCE used are listed in the specification, section
-10.5. Islands 14, 15 and 19 have no free flip-flop left, and with the fix in
-place 607 registers lie more than 45 um from an island that still has one
-(``make check-spares-metal``), so a later fix near the register block and
-the loader must reach farther. A new register of a gated bank far from its
-gate is best clocked from a nearby leaf of the free-running clock with its
-enable as a select, as LANE_FENCE does, since a clock gate cell drives no
-long wire within the clock slew limit.
+The 50 spares that LANE_FENCE used are listed in the specification, section
+10.5. Islands 14 and 19 have no free flip-flop left, and with the fix in
+place 303 registers lie more than 45 um from an island that still has one
+(``make check-spares-metal``), so a later fix near the register block must
+reach farther. A new register far from the gate of its bank cannot hang on
+that gate or on a spare buffer within the clock slew limit (specification,
+section 10.5), which is the open item of the metal-only revision.
 
 9. Programming LANE_FENCE
 =========================
