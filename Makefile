@@ -237,8 +237,11 @@ release-metal: metal-final metal-synth
 own-checks-eco: check-frozen test-check-frozen eco-equiv
 	$(MAKE) $(ECO_RUN) xcheck-netlist check-channels check-clocks check-cells scan-shift scan-shift-broken
 
-own-checks-metal: check-spares-metal test-check-spares metal-wiring metal-equiv
+# The equivalence run comes last: it ends INCONCLUSIVE on this revision, a
+# listed miss, and fails the target after every other check has run.
+own-checks-metal: check-spares-metal test-check-spares metal-wiring
 	$(MAKE) $(METAL_RUN) xcheck-netlist check-channels check-clocks check-cells scan-shift scan-shift-broken
+	$(MAKE) metal-equiv
 
 # Hand-off views of the metal-only revision
 .PHONY: views-metal
