@@ -36,6 +36,11 @@ r5      fa423e7  whole sign-off      +105   0      +3     0         0      61,49
 eco2    bee5131  ECO, sign-off       +105   0      +4     0         0      61,590     26,308 (59.8%)
 rel2    a0bebe4  release sign-off    +105   0      +3     0         0      61,496     26,298 (59.8%)
 rel2    a0bebe4  release, ECO        +105   0      +4     0         0      61,590     26,308 (59.8%)
+r6      1273d6b  whole sign-off      +121   0      +9     0         0      62,345     26,417 (60.1%)
+eco3    1273d6b  ECO, sign-off       +121   0      +9     0         0      62,437     26,427 (60.1%)
+meco1   a21faf4  metal ECO sign-off  +121   0      +5     0         0      62,437     26,426 (60.1%)
+rel3    1273d6b  release sign-off    +121   0      +9     0         0      62,345     26,417 (60.1%)
+rel3    1273d6b  release, ECO        +121   0      +9     0         0      62,437     26,427 (60.1%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -66,3 +71,13 @@ registers; it is kept for its cell count only.
   SIGNOFF PASS on the ECO revision.
 * ``rel2.rst``: the release bars on both revisions of release 1.1, from the
   clean clone of r5 and eco2 at the release commit; SIGNOFF PASS on both.
+* ``r6.rst``: release 1.2's base revision with 26 islands of spare cells,
+  and the trial layouts that set their rules and clocks; SIGNOFF PASS,
+  recorded in ``signoff.csv``.
+* ``eco3.rst``: SLICE_CAUSAL on run r6; SIGNOFF PASS, recorded.
+* ``meco1.rst``: LANE_FENCE wired to spare cells on run eco3, with no cell
+  added or moved, and the four layouts of the fix; SIGNOFF OPEN, with the
+  clock slew at four spare flip-flops and the two fence goals open,
+  recorded.
+* ``rel3.rst``: the release bars on the base and ECO revisions of release
+  1.2; SIGNOFF PASS on both. Not run on the metal-only revision.
