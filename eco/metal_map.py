@@ -269,6 +269,46 @@ class Patch:
                            f"{self.distance((x, y), near):5.1f} um from its target")
         return best
 
+    def take_group(self, kind, count, near, roles):
+        """count spares of one kind from the one island nearest near that still has them."""
+        islands = {}
+        for name in self.free.get(kind, []):
+            islands.setdefault(re.match(r"(spare_\d+)_", name).group(1), []).append(name)
+        islands = {island: names for island, names in islands.items() if len(names) >= count}
+        if not islands:
+            fail(f"no island has {count} spare {kind} left for {roles[0]}")
+
+        def place(island):
+            points = [self.where(name) for name in islands[island]]
+            return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
+        island = min(islands, key=lambda island: (self.distance(place(island), near), island))
+        taken = []
+        for role in roles:
+            names = [name for name in islands[island] if name not in taken]
+            best = min(names, key=lambda name: (self.distance(self.where(name), near), name))
+            self.free[kind].remove(best)
+            taken.append(best)
+            self.used.append((best, role))
+            x, y = self.where(best)
+            self.report.append(f"spare {best:<20} {role:<28} at {x:7.2f} {y:7.2f} um, "
+                               f"{self.distance((x, y), near):5.1f} um from its target")
+        return taken
+
+    def take_and(self, near, role):
+        """An AND of two inputs: an AND2, or an AO21 or AO22 whose other inputs keep their tie."""
+        pins = {"and2": ("A", "B"), "ao21": ("A1", "A2"), "ao22": ("A1", "A2")}
+        options = [(kind, name) for kind in pins for name in self.free.get(kind, [])]
+        if not options:
+            fail(f"no spare AND left for {role}")
+        kind, best = min(options, key=lambda option: (self.distance(self.where(option[1]), near), option[1]))
+        self.free[kind].remove(best)
+        self.used.append((best, role))
+        x, y = self.where(best)
+        self.report.append(f"spare {best:<20} {role:<28} at {x:7.2f} {y:7.2f} um, "
+                           f"{self.distance((x, y), near):5.1f} um from its target")
+        return best, pins[kind]
+
     def new_net(self, role):
         self.net_count += 1
         return f"metal_eco_{role}"

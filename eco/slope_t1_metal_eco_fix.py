@@ -61,14 +61,26 @@ def build(patch):
     read_start = patch.anchor("access&~prst_port", access_start & ~prst_port & MASK, near_ctrl)
     decode = patch.anchor("paddr==CTRL", ctrl_decode, near_ctrl)
     write = patch.anchor("pwrite", port("pwrite"), near_ctrl)
-    core_reset = patch.anchor("rst", rst, near_shadow)
 
     # ------------------------------------------------------------------------
     # Register banks
     # ------------------------------------------------------------------------
+    # The shadow bank feeds the loader's free masks, so it takes the one
+    # island with four free flip-flops nearest the loader's free registers,
+    # with the masks and its data gates beside it. Its four clock pins hang
+    # on that island's own buffer, fed from a spare buffer beside the shadow
+    # gate: the gate, an ICGx2 that clocks three registers, then drives a
+    # short wire and one input. In the second layout a buffer beside the gate
+    # drove the bank's clock pins in two islands over 110 um of wire (90 ps
+    # of slew at TT against 60); 60 um on the gate itself slowed its edge to
+    # 137 ps at SS and broke hold at two scan inputs behind it.
+    free_regs = [register(f"u_loader.free_q[{lane}]") for lane in range(LANES)]
+    near_loader = patch.centre([patch.where(name) for name in free_regs])
+    shadow_flops = patch.take_group("sdfh", LANES, near_loader,
+                                    [f"fence_shadow_q[{lane}]" for lane in range(LANES)])
+    shadow_island = patch.centre([patch.where(flop) for flop in shadow_flops])
     ctrl_flops = [patch.take("sdfh", near_ctrl, f"fence_q[{lane}]") for lane in range(LANES)]
     hold_flops = [patch.take("sdfh", near_hold, f"fence_hold_q[{lane}]") for lane in range(LANES)]
-    shadow_flops = [patch.take("sdfh", near_shadow, f"fence_shadow_q[{lane}]") for lane in range(LANES)]
 
     for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0)):
         for flop in flops:
@@ -77,14 +89,14 @@ def build(patch):
         for flop in flops:
             patch.connect(flop, "SE", pin_net(analog, "SE"))
 
-    # The shadow bank's spares lie some 60 um from the shadow gate, an ICGx2
-    # that clocks three registers. Hung on its output, their wires slowed its
-    # edge to 137 ps at SS and broke hold at two scan inputs behind it, so a
-    # spare buffer beside the gate drives them.
-    repeater = patch.take("buf", near_shadow, "shadow bank clock")
+    bank_buffer = patch.take("buf", shadow_island, "shadow bank clock, at the bank")
+    gate_buffer = patch.take("buf", patch.where(shadow_0), "shadow bank clock, at the gate")
+    trunk = patch.new_net("fence_shadow_clk_trunk")
     shadow_clock = patch.new_net("fence_shadow_clk")
-    patch.connect(repeater, "A", pin_net(shadow_0, "CLK"))
-    patch.connect(repeater, "Y", shadow_clock)
+    patch.connect(gate_buffer, "A", pin_net(shadow_0, "CLK"))
+    patch.connect(gate_buffer, "Y", trunk)
+    patch.connect(bank_buffer, "A", trunk)
+    patch.connect(bank_buffer, "Y", shadow_clock)
     for flop in shadow_flops:
         patch.connect(flop, "CLK", shadow_clock)
 
@@ -108,6 +120,41 @@ def build(patch):
             patch.connect(gate, "A", source[lane])
             patch.connect(gate, "Y", net)
             nets.append(net)
+
+    # Shadow: the held value unless rst, on the shadow gate's clock. NOR2
+    # of rst and the hold bank's QN where the bank's island has one, else an
+    # AND of ~rst and the hold bank's true output.
+    core_reset = patch.anchor("rst", rst, shadow_island)
+    core_run = None
+    for lane in range(LANES):
+        net = patch.new_net(f"fence_shadow_d_{lane}")
+        nors = [name for name in patch.free.get("nor2", [])
+                if patch.distance(patch.where(name), shadow_island) < 10.0]
+        if nors:
+            gate = patch.take("nor2", patch.where(shadow_flops[lane]), f"fence_shadow_q[{lane}] data")
+            patch.connect(gate, "A", core_reset)
+            patch.connect(gate, "B", hold_not[lane])
+        else:
+            if core_run is None:
+                core_run = patch.anchor("~rst", rst, shadow_island, polarity=False)
+            gate, (first, second) = patch.take_and(patch.where(shadow_flops[lane]), f"fence_shadow_q[{lane}] data")
+            patch.connect(gate, first, core_run)
+            patch.connect(gate, second, hold_true[lane])
+        patch.connect(gate, "Y", net)
+        patch.connect(shadow_flops[lane], "D", net)
+
+    # ------------------------------------------------------------------------
+    # Loader: a fenced lane is never free
+    # ------------------------------------------------------------------------
+    for lane in range(LANES):
+        free = register(f"u_loader.free_q[{lane}]")
+        old = pin_net(free, "D")
+        gate, (first, second) = patch.take_and(patch.where(free), f"free_q[{lane}] fence mask")
+        net = patch.new_net(f"free_d_{lane}")
+        patch.connect(gate, first, old)
+        patch.connect(gate, second, shadow_not[lane])
+        patch.connect(gate, "Y", net)
+        patch.connect(free, "D", net)
 
     # CTRL: pwdata[4 + lane] unless prst, on the CTRL gate's clock
     # pwdata[7:4] were unread, so no port buffer stands behind them yet
@@ -139,28 +186,6 @@ def build(patch):
         patch.connect(gate, "Y", net)
         patch.connect(hold_flops[lane], "D", net)
 
-    # Shadow: the held value unless rst, on the shadow gate's clock
-    for lane in range(LANES):
-        gate = patch.take("nor2", patch.where(shadow_flops[lane]), f"fence_shadow_q[{lane}] data")
-        net = patch.new_net(f"fence_shadow_d_{lane}")
-        patch.connect(gate, "A", core_reset)
-        patch.connect(gate, "B", hold_not[lane])
-        patch.connect(gate, "Y", net)
-        patch.connect(shadow_flops[lane], "D", net)
-
-    # ------------------------------------------------------------------------
-    # Loader: a fenced lane is never free
-    # ------------------------------------------------------------------------
-    for lane in range(LANES):
-        free = register(f"u_loader.free_q[{lane}]")
-        old = pin_net(free, "D")
-        gate = patch.take("and2", patch.where(free), f"free_q[{lane}] fence mask")
-        net = patch.new_net(f"free_d_{lane}")
-        patch.connect(gate, "A", old)
-        patch.connect(gate, "B", shadow_not[lane])
-        patch.connect(gate, "Y", net)
-        patch.connect(free, "D", net)
-
     # ------------------------------------------------------------------------
     # Read-back: CTRL reads give LANE_FENCE in bits 4 and up
     # ------------------------------------------------------------------------
@@ -191,9 +216,10 @@ def build(patch):
     for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0), (shadow_flops, shadow_0)):
         patch.stitch(analog, flops)
 
-    # The shadow bank is clocked through the repeater, later than the shadow
+    # The shadow bank is clocked through two buffers, later than the shadow
     # register that feeds its first scan input, so that input takes the two
-    # hold delay cells of its island (-6.9 ps estimated without them).
+    # hold delay cells of its island (-6.9 ps estimated without them in the
+    # second layout).
     first = shadow_flops[0]
     net = patch.pin_nets[(first, "SI")]
     for step in range(2):
