@@ -199,7 +199,7 @@ RESULTS is the results folder of the flow build folder FLOW_BUILD, so
 ``make views FLOW_BUILD=DIR`` serves a revision laid out in DIR. A database
 elsewhere is named directly, as in this example. ``make views-metal`` writes
 the views of the metal-only revision into ``build/metal_eco/views``; it ran
-on the layout of run meco1, and its abstract holds VDD, VSS and the 323
+on the layout of run meco2, and its abstract holds VDD, VSS and the 323
 signal pins of the other revisions.
 
 .. code-block:: text

@@ -39,6 +39,7 @@ rel2    a0bebe4  release, ECO        +105   0      +4     0         0      61,59
 r6      1273d6b  whole sign-off      +121   0      +9     0         0      62,345     26,417 (60.1%)
 eco3    1273d6b  ECO, sign-off       +121   0      +9     0         0      62,437     26,427 (60.1%)
 meco1   a21faf4  metal ECO sign-off  +121   0      +5     0         0      62,437     26,426 (60.1%)
+meco2   4dfde2b  metal ECO sign-off  +123   0      +5     0         0      62,437     26,426 (60.1%)
 rel3    1273d6b  release sign-off    +121   0      +9     0         0      62,345     26,417 (60.1%)
 rel3    1273d6b  release, ECO        +121   0      +9     0         0      62,437     26,427 (60.1%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
@@ -79,5 +80,8 @@ registers; it is kept for its cell count only.
   added or moved, and the four layouts of the fix; SIGNOFF OPEN, with the
   clock slew at four spare flip-flops and the two fence goals open,
   recorded.
+* ``meco2.rst``: the fifth layout of the fix, with the shadow bank in the
+  island nearest the loader behind two spare buffers; SIGNOFF OPEN with
+  only the two fence goals open ('tool:' rows), recorded.
 * ``rel3.rst``: the release bars on the base and ECO revisions of release
   1.2; SIGNOFF PASS on both. Not run on the metal-only revision.

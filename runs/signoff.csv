@@ -42,11 +42,11 @@ slope_t1_metal_eco,core_area_um2,44266.9
 slope_t1_metal_eco,die_area_um2,45204.4
 slope_t1_metal_eco,excepted_endpoints,258
 slope_t1_metal_eco,exceptions,16
-slope_t1_metal_eco,hold_slack_ns,0.004943
+slope_t1_metal_eco,hold_slack_ns,0.005314
 slope_t1_metal_eco,max_delays_ns,11.111
 slope_t1_metal_eco,period_ns,1.111
-slope_t1_metal_eco,power_mw,66.2993
-slope_t1_metal_eco,setup_slack_ns,0.120994
+slope_t1_metal_eco,power_mw,66.2951
+slope_t1_metal_eco,setup_slack_ns,0.123216
 slope_t1_metal_eco,synth_cells,56511
 slope_t1_metal_eco,timed_endpoints,60402
-slope_t1_metal_eco,wire_length_um,452150
+slope_t1_metal_eco,wire_length_um,451295
