@@ -42,6 +42,9 @@ meco1   a21faf4  metal ECO sign-off  +121   0      +5     0         0      62,43
 meco2   4dfde2b  metal ECO sign-off  +123   0      +5     0         0      62,437     26,426 (60.1%)
 rel3    1273d6b  release sign-off    +121   0      +9     0         0      62,345     26,417 (60.1%)
 rel3    1273d6b  release, ECO        +121   0      +9     0         0      62,437     26,427 (60.1%)
+rel4    4dfde2b  release sign-off    +121   0      +9     0         0      62,345     26,417 (60.1%)
+rel4    4dfde2b  release, ECO        +121   0      +9     0         0      62,437     26,427 (60.1%)
+rel4    4dfde2b  release, metal ECO  +123   0      +5     0         0      62,437     26,426 (60.1%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -85,3 +88,7 @@ registers; it is kept for its cell count only.
   only the two fence goals open ('tool:' rows), recorded.
 * ``rel3.rst``: the release bars on the base and ECO revisions of release
   1.2; SIGNOFF PASS on both. Not run on the metal-only revision.
+* ``rel4.rst``: release 1.2 from two clean clones of commit 4dfde2b, one
+  ``make signoff`` and one ``make release`` call; SIGNOFF PASS and the
+  release bars on the base and ECO revisions, and on the metal-only
+  revision SIGNOFF OPEN with only its two fence goals open.

@@ -132,13 +132,28 @@ all 16 chains, which fails as it must with a flip-flop bypassed.
 
 The equivalence run of the routed netlist against the patched RTL
 (``make metal-equiv``) is not passed. Run on meco1 it ended INCONCLUSIVE
-after 15 minutes. On this layout it was run once more with the hint files
-of the ECO revision's synthesis, from which the routed netlist descends,
-in place of those of the metal-only RTL's synthesis: INCONCLUSIVE again
-after 14 minutes, with 12,283 registers left without a partner. It stays a
-listed miss. The sign-off command's equiv check (final netlist against the
-synthesized one) and rtl check (against the RTL, by proof and random
-cycles) passed.
+after 15 minutes. On this layout four more runs were made by hand, each
+with a changed copy of the job, and each ended INCONCLUSIVE (exit 2):
+
+1. The job of ``make metal-equiv`` with the hint files of the ECO
+   revision's synthesis, from which the routed netlist descends, in place
+   of those of the metal-only RTL's synthesis: 14 minutes, 12,283
+   registers without a partner.
+2. The routed netlist against the metal-only revision's synthesized
+   netlist, with no hint files: 3 minutes. Registers paired by name, but
+   12,313 points differed from an unknown power-up state, and the fence
+   registers (``u_regs.fence_*`` against ``spare_*``) found no partner.
+3. As 2, with both resets named and held for 8 cycles and ``test_mode``
+   held at 0 (10 minutes), and again with registers that no reset sets
+   chosen after the reset and clock gates read as enables (20 minutes).
+   Both times nine points still differed, the clock
+   pins of the ``u_modeler.next_ns[0]`` registers of the four lanes and
+   five more, where the two syntheses put registers behind different clock
+   gates; the search for a relation used up its time.
+
+It stays a listed miss. The sign-off command's equiv check (final netlist
+against the synthesized one) and rtl check (against the RTL, by proof and
+random cycles) passed.
 
 5. Open and not checked
 =======================
