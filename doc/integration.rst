@@ -290,13 +290,16 @@ beside that bank. The connections are made on the routed database of the
 revision that the fix starts from, only the touched nets are routed again,
 and no cell is added, moved or resized. The wiring comparison
 (``make compare-wiring``) then gives the metal and via layers that changed.
-The 50 spares that LANE_FENCE used are listed in the specification, section
-10.5. Islands 14 and 19 have no free flip-flop left, and with the fix in
-place 303 registers lie more than 45 um from an island that still has one
-(``make check-spares-metal``), so a later fix near the register block must
-reach farther. A new register far from the gate of its bank cannot hang on
-that gate or on a spare buffer within the clock slew limit (specification,
-section 10.5), which is the open item of the metal-only revision.
+The 51 spares that LANE_FENCE used are listed in the specification, section
+10.5. Islands 14, 19 and 21 have no free flip-flop left, and with the fix
+in place 577 registers lie more than 45 um from an island that still has
+one, the farthest ``u_loader.load_info_q[5]`` at 80.6 um (``make
+check-spares-metal``, run meco2), so a later fix near the register block or
+the loader must reach farther. A new register far from the gate of its bank
+takes its island's buffer for its clock pins, fed from a spare buffer
+beside the gate, as the shadow bank of LANE_FENCE does; one spare buffer
+that drove clock pins in two islands broke the clock slew limit
+(specification, section 10.5).
 
 9. Programming LANE_FENCE
 =========================
