@@ -206,6 +206,18 @@ test-fence-bench: metal-src eco-src
 	@grep -m 1 "CTRL with LANE_FENCE reads" $(FENCE_DIR)/top_eco.log
 	@echo "fenced run of the metal-only bench: fails without the fence mask and without LANE_FENCE"
 
+# The fenced run with the same stream measured first with no lane fenced,
+# for the like-for-like figures of the specification (section 10.6)
+.PHONY: fence-figures
+fence-figures: metal-src
+	@mkdir -p $(FENCE_DIR)
+	$(call BENCH_BUILD,slope_t1_tb,$(FENCE_DIR)/top_metal_sim,\
+	  $(call design_files,$(METAL_SRC)/design.json) $(FENCE_MODELS) $(METAL_TOP_BENCH)) > $(FENCE_DIR)/top_metal_build.log 2>&1
+	$(FENCE_DIR)/top_metal_sim/Vslope_t1_tb +test=fenced +unfenced +period_ns=1.111 > $(FENCE_DIR)/figures.log 2>&1 \
+	  || { grep "ERROR" $(FENCE_DIR)/figures.log | head -5; exit 1; }
+	@grep -q "^BENCH PASS" $(FENCE_DIR)/figures.log
+	@grep "fenced: \|^FIGURE fenced" $(FENCE_DIR)/figures.log
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

@@ -1339,9 +1339,16 @@ held with the other cells. A copy with one M3 wire changed and one load moved
 between nets passes, and copies with one power stripe shifted, one M8 wire
 added or one cell moved fail (``make test-compare-wiring``).
 
-The equivalence of the routed netlist with the resynthesized RTL is the
-proof of the mapping. The spares used and their new connections are
-listed in section 10.5.
+Sign-off's equiv check (the routed netlist against the resynthesized RTL)
+and rtl check (against the patched RTL) are the proof of the mapping, as
+they are of each revision. The project's own equivalence run of the routed
+netlist (``make metal-equiv``) repeats them and stays a target of its own,
+outside ``make signoff`` and ``make release``. Its last result, on the
+layout of run meco2, was INCONCLUSIVE in five configurations: nine points
+still differed at clock pins, where the two syntheses put registers behind
+different clock gates (record of run meco2, section 4). That is a weakness
+of the project's own run on this netlist, not a result of sign-off. The
+spares used and their new connections are listed in section 10.5.
 
 10.4 Hazards
 ------------
@@ -1391,12 +1398,15 @@ Each hazard of the change is listed with the test or run that shows it.
      - A fenced lane finishes its block; the header waits while no lane is
        free and unfenced; a core reset clears the shadow, and the reload
        brings the fence back before ``coef_ready`` rises.
-     - The fence testbench (``tests/fence``), with its throughput figures
-       for each single fence.
+     - The fenced run of the revision's own bench on the RTL and on the
+       synthesized and final netlists (section 10.7), and the fence
+       testbench (``tests/fence``), with its throughput figures for each
+       single fence.
    * - A net found by signature carries another function on inputs that
        the samples missed.
      - The samples cover every mapped address.
-     - Equivalence of the routed netlist with the resynthesized RTL.
+     - Sign-off's equiv check of the routed netlist against the
+       resynthesized RTL.
 
 10.5 Spares used and layers changed
 -----------------------------------
@@ -1605,9 +1615,10 @@ the top testbench. Every block is coded with ENABLE and BYPASS at 1 and
 SLICE_CAUSAL at 0, and each of its words and its record are compared with
 the reference model's expected file. The sign-off configuration of the
 metal-only revision lists it as an extra bench, one run a test, and the
-sign-off command runs it in its coverage and mutant checks. Its bench check
-runs the top testbench alone, so the FIGURE lines of the fence testbench
-reach no goal of the configuration.
+sign-off command runs it in its coverage and mutant checks. Its bench and
+gatesim checks run the revision's own bench alone, so the figures of the
+configuration's fence goals come from the fenced run of that bench
+(section 10.7), and the FIGURE lines of the fence testbench reach no goal.
 
 Only the ports show where a block went: ``strm_lane`` on every word of the
 block, and LANE_BUSY in STATUS. The bench keeps for each block the lanes
@@ -1659,34 +1670,47 @@ transfer      four rounds of two CTRL writes, STATUS read      CFG_BUSY reads 1 
               other
 ============  ===============================================  ================================================
 
-The single-fence figures of the run ``+test=single`` are given below. Each
-fence is measured on a stream of the workload case sent twice over (32
-blocks), from the first beat to the last block record, as the top
-testbench measures its workload run. A stream of one case alone (16
-blocks) needs six rounds of three lanes against four rounds of four, and
-its last round holds a single block, so it measured 5.86 decisions a cycle
-and showed the end of the stream rather than the sustained rate. The
-figure is the worst of the four. The row of the top testbench comes from
-its bench check on the same revision.
+The single-fence figures are measured on a stream of the workload case
+sent twice over (32 blocks), from the first beat to the last block record,
+as the top testbench measures its workload run. A stream of one case alone
+(16 blocks) needs six rounds of three lanes against four rounds of four,
+and its last round holds a single block, so it measured 5.86 decisions a
+cycle and showed the end of the stream rather than the sustained rate. The
+figure is the worst of the four fences.
 
-===================  =======  ==================  ================
-Lane fenced          Cycles   Decisions a cycle   Samples a cycle
-===================  =======  ==================  ================
-0                    155,505  6.4012              0.4214
-1                    155,505  6.4012              0.4214
-2                    155,499  6.4015              0.4215
-3                    155,499  6.4015              0.4215
-none (top bench)     58,199   8.5519              0.5630
-goal                          at least 6.0        at least 0.3334
-===================  =======  ==================  ================
+The table compares like with like: every row is one measurement of the
+same 32-block stream by the same method, in one run of the fenced test of
+the revision's own bench with ``+unfenced`` (``make fence-figures``, RTL,
+commit d91ce88), which measures the stream with no lane fenced before the
+four single fences. The fill runs from the first beat to the first block
+record, and the drain from the last header taken to the last record; their
+share is of the cycles measured. The fill and the drain overlap the coding
+of other blocks, so the share bounds what they take from the figure rather
+than giving it.
 
-Both figures meet their goals, and three lanes give 0.749 of the rate of
-four. The sign-off command takes FIGURE lines from the design's own
-testbench only, so the goals of the configuration measure no figure from
-this bench (signoff/pending). The run ``+test=single`` therefore checks the
-worst figures against the goals itself and fails below them. Given
-``+fenced_min_decisions=7.0`` it failed with "6.4012 decisions a cycle with
-one lane fenced, under 7.0000".
+===================  =======  ======  ======  ===========  ==========  =========
+Lane fenced          Cycles   Fill    Drain   Fill and     Decisions   Samples
+                                              drain share  a cycle     a cycle
+===================  =======  ======  ======  ===========  ==========  =========
+none                 114,359  14,917  27,348  37.0%        8.7043      0.5731
+0                    155,505  14,913  27,322  27.2%        6.4012      0.4214
+1                    155,499  14,913  27,316  27.2%        6.4015      0.4215
+2                    155,499  14,913  27,316  27.2%        6.4015      0.4215
+3                    155,499  14,913  27,316  27.2%        6.4015      0.4215
+goal                                                       at least    at least
+                                                           6.0         0.3334
+===================  =======  ======  ======  ===========  ==========  =========
+
+Three lanes give 0.735 of the rate of four on the same stream, in both
+figures. Fill and drain are nearly the same length with and without a
+fence, so they weigh more in the shorter unfenced measurement, and the
+sustained ratio lies nearer to 3/4. The top testbench's workload run, one
+case of 16 blocks with no fence, measures 8.5519 decisions and 0.5630
+samples a cycle (the goal figures of every revision): its fill and drain
+weigh more still. The run ``+test=single`` of the fence testbench measures
+the same four fenced rows, and also checks the worst figures against the
+goals itself; given ``+fenced_min_decisions=7.0`` it failed with "6.4012
+decisions a cycle with one lane fenced, under 7.0000".
 
 The nine runs take 31.7 s together when built as the bench check builds
 (``--binary --timing``), 18.2 s of it in ``+test=single``. ``make

@@ -38,7 +38,8 @@ working folder on run meco2.
    SIGNOFF PASS slope_t1: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS slope_t1_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    SIGNOFF OPEN slope_t1_metal_eco (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
-   [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+   (the project's equivalence run of the metal-only revision: INCONCLUSIVE, exit 2;
+    its message is quoted in tools/README.rst, section 6)
    make: *** [Makefile:204: signoff] Error 2
 
    make release
