@@ -1719,3 +1719,53 @@ registers test on the metal-only revision, where it must pass, on the ECO
 revision, where CTRL reads 0x00000003 after LANE_FENCE is written, and on a
 copy whose loader ignores the fence (``tests/fence/no_fence_mask.patch``),
 where a block comes out of a fenced lane.
+
+10.7 Fenced run of the revision's own bench
+-------------------------------------------
+
+The sign-off command takes FIGURE lines, and runs gatesim, from the
+design's own bench alone; an extra bench counts for coverage and mutants.
+The metal-only revision's copy of the top testbench
+(``eco/slope_t1_metal_eco_bench.patch``) therefore carries a run of its
+own, ``+test=fenced``, which prints the two figures of the fence goals and
+exercises the fence on the RTL and, through gatesim, on the synthesized
+and the final netlist. The committed top testbench, its vectors and the
+fence testbench are unchanged.
+
+The bench has twelve runs at most, and the ECO revision's copy already
+uses twelve. In the metal-only copy the two stalls runs share one,
+``+test=stalls +seed=1 +seeds=2``, which sends the random case with seed 1
+and then again with seed 2 after a reseed, without a reset between them;
+the freed place takes ``+test=fenced``.
+
+The copy keeps, for each block, the lanes that were fenced in the core
+when its header was taken, as the fence testbench does: while a CTRL write
+travels, the lanes fenced in both the old and the new value; once CFG_BUSY
+has cleared, those of the new value. The first word of a block must come
+from a lane outside that set. Every word and record is compared with the
+model's expected files as in the other runs. The run has three parts:
+
+1. Each lane fenced alone while the workload case streams twice over (32
+   blocks). Every block must come out, the fenced lane must code none of
+   them and each open lane some. The worst of the four measurements gives
+   ``FIGURE fenced_decisions_per_cycle`` and ``FIGURE
+   fenced_samples_per_cycle``, and each measurement prints its fill and
+   drain (section 10.6). ``+unfenced`` measures the stream with no lane
+   fenced first; sign-off does not pass it.
+2. Every lane fenced and three blocks offered: after 3,000 cycles
+   ``coef_ready`` must be low, no block may have come out, and LANE_BUSY
+   must read 0. One lane is then opened, and it must code all three.
+3. A fence raised on that lane while STATUS shows it busy: the lane must
+   finish its block and take no later one. The fence is then lifted and
+   the traffic drains, with BLOCKS_IN, BLOCKS_OUT and SYNC_ERRORS checked.
+
+``make test-fence-bench`` builds the copy on two bad inputs and runs
+``+test=fenced`` on each: on the ECO revision's RTL, which has no
+LANE_FENCE, it fails with "CTRL with LANE_FENCE reads 00000003, expected
+00000013"; on a copy whose loader ignores the fence
+(``tests/fence/no_fence_mask.patch``) it fails with "block 0 (tag 202)
+coded in lane 0, fenced since before its header was taken". In run meco3
+the run took 6.1 s of simulation on the RTL, and the twelve runs 14.2 s
+together; in gatesim it took 135 to 150 s on the synthesized netlist and
+445 to 455 s on the final one, and passed from every start.
+

@@ -45,6 +45,7 @@ rel3    1273d6b  release, ECO        +121   0      +9     0         0      62,43
 rel4    4dfde2b  release sign-off    +121   0      +9     0         0      62,345     26,417 (60.1%)
 rel4    4dfde2b  release, ECO        +121   0      +9     0         0      62,437     26,427 (60.1%)
 rel4    4dfde2b  release, metal ECO  +123   0      +5     0         0      62,437     26,426 (60.1%)
+meco3   d91ce88  metal ECO sign-off  +123   0      +5     0         0      62,437     26,426 (60.1%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -92,3 +93,6 @@ registers; it is kept for its cell count only.
   ``make signoff`` and one ``make release`` call; SIGNOFF PASS and the
   release bars on the base and ECO revisions, and on the metal-only
   revision SIGNOFF OPEN with only its two fence goals open.
+* ``meco3.rst``: the layout of meco2 with a fenced run in the metal-only
+  revision's own bench, which prints the two fence figures where sign-off
+  reads them and runs the fence in gatesim; SIGNOFF PASS, recorded.

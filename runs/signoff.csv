@@ -36,6 +36,8 @@ slope_t1_eco,wire_length_um,447189
 slope_t1_metal_eco,bench_cycles,58199
 slope_t1_metal_eco,bench_decisions_per_cycle,8.5519
 slope_t1_metal_eco,bench_decisions_per_sample,15.1889
+slope_t1_metal_eco,bench_fenced_decisions_per_cycle,6.4012
+slope_t1_metal_eco,bench_fenced_samples_per_cycle,0.4214
 slope_t1_metal_eco,bench_samples_per_cycle,0.563
 slope_t1_metal_eco,cell_area_um2,9853.53
 slope_t1_metal_eco,core_area_um2,44266.9
