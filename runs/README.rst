@@ -46,6 +46,9 @@ rel4    4dfde2b  release sign-off    +121   0      +9     0         0      62,34
 rel4    4dfde2b  release, ECO        +121   0      +9     0         0      62,437     26,427 (60.1%)
 rel4    4dfde2b  release, metal ECO  +123   0      +5     0         0      62,437     26,426 (60.1%)
 meco3   d91ce88  metal ECO sign-off  +123   0      +5     0         0      62,437     26,426 (60.1%)
+rel5    6828f36  release sign-off    +121   0      +9     0         0      62,345     26,417 (60.1%)
+rel5    6828f36  release, ECO        +121   0      +9     0         0      62,437     26,427 (60.1%)
+rel5    6828f36  release, metal ECO  +123   0      +5     0         0      62,437     26,426 (60.1%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -96,3 +99,7 @@ registers; it is kept for its cell count only.
 * ``meco3.rst``: the layout of meco2 with a fenced run in the metal-only
   revision's own bench, which prints the two fence figures where sign-off
   reads them and runs the fence in gatesim; SIGNOFF PASS, recorded.
+* ``rel5.rst``: release 1.2.1 from two clean clones of commit 6828f36
+  beside the locked limits, one ``make signoff`` and one ``make release``
+  call; SIGNOFF PASS, the release bars and every project check on all
+  three revisions.
