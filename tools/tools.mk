@@ -29,12 +29,15 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# FLOW_CONFIG names the flow settings: the block's, or a grade's.
+FLOW_CONFIG ?= flow/config.mk
+
 # The tree builder takes the latencies that pre_cts.tcl sets on the memory
 # clock pins as skew to build (-latency_as_skew), and then removes them.
 # The flow takes the netlist as given. Its own synthesis targets are marked
 # old (-o) so that a later call does not rebuild the stages before it.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(abspath flow/config.mk) \
+         DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
          WORK_HOME=$(abspath $(FLOW_BUILD)) \
          OPENROAD_EXE=$(LAYPNR) \
          SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
