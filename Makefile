@@ -63,6 +63,7 @@ include tools/eco.mk
 include eco/metal_eco.mk
 include tools/metal_eco.mk
 include tools/spares.mk
+include grade/grade.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -115,7 +116,8 @@ check-floorplan: place
 	  --floorplan $(RESULTS)/2_2_floorplan_macro.def --placed $(RESULTS)/3_place.def
 
 # The bad floorplan must fail, and for each kind of rule.
-BAD_FLOORPLAN := tests/cases/floorplan_bad.def
+BAD_FLOORPLAN   := tests/cases/floorplan_bad.def
+MOVED_FLOORPLAN := tests/cases/floorplan_moved.def
 test-check-floorplan:
 	@mkdir -p $(FLOW_BUILD)
 	@if python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BAD_FLOORPLAN) \
@@ -125,6 +127,15 @@ test-check-floorplan:
 	   grep -q "FAIL: .*$$rule" $(FLOW_BUILD)/check_floorplan_bad.log \
 	     || { echo "check_floorplan.py missed: $$rule"; exit 1; }; done
 	@echo "check_floorplan.py rejects $(BAD_FLOORPLAN) on every rule"
+	@python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BAD_FLOORPLAN) --placed $(BAD_FLOORPLAN) \
+	   --macros-as $(BAD_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan_same.log || true
+	@if grep -q "FAIL: macro" $(FLOW_BUILD)/check_floorplan_same.log; then \
+	   echo "check_floorplan.py --macros-as failed a floorplan against itself"; exit 1; fi
+	@python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(BAD_FLOORPLAN) --placed $(BAD_FLOORPLAN) \
+	   --macros-as $(MOVED_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan_moved.log || true
+	@grep -q "FAIL: macro u_packer.u_fifo_lo.u_macro at .* moved from the reference" $(FLOW_BUILD)/check_floorplan_moved.log \
+	   || { echo "check_floorplan.py --macros-as missed a moved macro"; exit 1; }
+	@echo "check_floorplan.py --macros-as passes a floorplan against itself and rejects a moved macro"
 
 # Sign-off's constraint and tap checks before routing, in both modes, on the
 # design with its tree, once the spare flip-flops have joined their clock
@@ -134,8 +145,9 @@ early: cts
 
 ci-flow: synth check-floorplan test-check-floorplan early
 
-.PHONY: ci model-test bench bench-eco bench-metal
-ci: model-test bench bench-eco bench-metal test-fence-bench xcheck ci-flow equiv-place test-check-spares test-compare-wiring
+.PHONY: ci model-test bench bench-eco bench-metal bench-grade
+ci: model-test bench bench-eco bench-metal bench-grade test-fence-bench xcheck ci-flow equiv-place test-check-spares \
+    test-compare-wiring
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -151,6 +163,10 @@ bench-eco: eco-src
 # The metal-only revision's bench, and its fence testbench in the coverage run
 bench-metal: metal-src
 	signoff run signoff/$(DESIGN)_metal_eco.toml --only lock,design,bench,coverage --out build/signoff/ci_metal_eco -j 4
+
+# The 1050 MHz grade's bench on its sources, and its lock
+bench-grade: grade-src
+	signoff run signoff/$(GRADE).toml --only lock,design,bench --out build/signoff/ci_grade -j 4
 
 # ----------------------------------------------------------------------------
 # Fence testbench
@@ -230,6 +246,7 @@ signoff: final
 	$(MAKE) own-checks
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-metal
+	$(MAKE) signoff-grade
 
 ECO_RUN   = FLOW_BUILD=$(ECO_FLOW) RESULTS=$(ECO_RESULTS)
 METAL_RUN = FLOW_BUILD=$(METAL_FLOW) RESULTS=$(METAL_RESULTS)
@@ -248,8 +265,8 @@ signoff-metal: metal-final metal-synth
 # folder, so that two can run side by side (make -j 2 release); three at
 # once, with a fourth run beside them, exceeded 47 GB.
 .PHONY: release release-base release-eco release-metal
-release: release-base release-eco release-metal
-	$(MAKE) own-checks own-checks-eco own-checks-metal
+release: release-base release-eco release-metal release-grade
+	$(MAKE) own-checks own-checks-eco own-checks-metal own-checks-grade
 
 release-base: final
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_BUILD) --release -j 5 --out build/signoff/release

@@ -30,15 +30,16 @@ READ_PINS = re.compile(r"^(rd_out|rdata_out)\[")
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-def read_settings(config_path):
-    """Variables of config.mk and of the outline script beside it."""
+def read_settings(config_path, outline=None):
+    """Variables of config.mk and of the outline script beside it, or of the
+    outline script named."""
     settings = {}
     with open(config_path) as handle:
         for line in handle:
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
-    outline = os.path.join(os.path.dirname(config_path), "outline.tcl")
+    outline = outline or os.path.join(os.path.dirname(config_path), "outline.tcl")
     with open(outline) as handle:
         for line in handle:
             match = re.match(r"\s*set\s+(\w+)\s+([-0-9.]+)\s*$", line)
@@ -382,6 +383,28 @@ def check_scan(design, failures):
         failures.append(f"{scan_flops} scan flip-flops, {sum(lengths)} of them in chains")
 
 
+def check_macros_as(design, reference, masters, failures):
+    """Each macro of the reference stands in the design at the same place,
+    in the same orientation and with the same master, and the die, the
+    rows and the set of macros are the same."""
+    if design["die"] != reference["die"]:
+        failures.append(f"die {design['die']} differs from the reference's {reference['die']}")
+    if core_box(design) != core_box(reference):
+        failures.append(f"core {core_box(design)} differs from the reference's {core_box(reference)}")
+    ours = macros_of(design, masters)
+    theirs = macros_of(reference, masters)
+    for name in sorted(set(theirs) | set(ours)):
+        if name not in ours:
+            failures.append(f"macro {name} of the reference is missing")
+        elif name not in theirs:
+            failures.append(f"macro {name} is not in the reference")
+        elif ours[name]["master"] != theirs[name]["master"]:
+            failures.append(f"macro {name} is a {ours[name]['master']}, the reference's a {theirs[name]['master']}")
+        elif ours[name]["at"] != theirs[name]["at"]:
+            failures.append(f"macro {name} at {ours[name]['at']} moved from the reference's {theirs[name]['at']}")
+    print(f"macros       {len(ours)} compared with {len(theirs)} of the reference")
+
+
 def check_layers(design, settings, failures):
     top = settings.get("MAX_ROUTING_LAYER", "M7")
     allowed = SIGNAL_LAYERS[:SIGNAL_LAYERS.index(top) + 1]
@@ -402,9 +425,11 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--floorplan", required=True, help="DEF after macro placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
+    parser.add_argument("--outline", help="outline script, if not the one beside the config")
+    parser.add_argument("--macros-as", help="a DEF whose die, core and macro places the placed DEF must keep")
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = read_settings(args.config, args.outline)
     masters = read_lefs(kit_lefs())
     failures = []
 
@@ -417,6 +442,8 @@ def main():
     check_macro_orientation(placed, masters, failures)
     check_scan(placed, failures)
     check_layers(placed, settings, failures)
+    if args.macros_as:
+        check_macros_as(placed, read_def(args.macros_as), masters, failures)
 
     for failure in failures[:40]:
         print(f"FAIL: {failure}")

@@ -1,0 +1,1 @@
+../../constraints/slope_t1_shift.sdc
