@@ -141,6 +141,16 @@ check-clocks:
 	RESULTS_DIR=$(abspath $(RESULTS)) CHECK_DIR=$(abspath $(CHECK_DIR)) \
 	  $(LAYPNR) -threads 4 -exit -no_splash scripts/check_clocks.tcl
 
+# Setup endpoints of clk by path class on the routed design at SS
+# (scripts/path_classes.tcl)
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CHECK_DIR)
+	RESULTS_DIR=$(abspath $(RESULTS)) SDC_FILE=$(abspath $(FUNC_SDC)) \
+	  $(LAYPNR) -threads 4 -exit -no_splash scripts/path_classes_run.tcl > $(CHECK_DIR)/path_classes.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/path_classes.log; exit 1; }
+	@grep "^path classes:" $(CHECK_DIR)/path_classes.log
+
 # ----------------------------------------------------------------------------
 # Unit table
 # ----------------------------------------------------------------------------
