@@ -390,10 +390,13 @@ cut-cases:
 PICTURE_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                 $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
 
+LAYOUT_PNG     ?= runs/layout.png
+CONGESTION_PNG ?= runs/congestion.png
+
 .PHONY: pictures
 pictures: $(RESULTS)/6_final.def $(PICTURE_DIR)/gcell_usage.txt
-	python3 scripts/layout_picture.py cells $(RESULTS)/6_final.def runs/layout.png --lef $(PICTURE_LEFS)
-	python3 scripts/layout_picture.py congestion $(PICTURE_DIR)/gcell_usage.txt runs/congestion.png
+	python3 scripts/layout_picture.py cells $(RESULTS)/6_final.def $(LAYOUT_PNG) --lef $(PICTURE_LEFS)
+	python3 scripts/layout_picture.py congestion $(PICTURE_DIR)/gcell_usage.txt $(CONGESTION_PNG)
 
 .PHONY: clean-flow
 clean-flow:

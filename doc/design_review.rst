@@ -14,7 +14,9 @@ functional ECO (specification section 7) once before its patch was written,
 the plan of release 1.1 (specification section 8) once before its RTL
 change, and the plan of release 1.2 (specification sections 9 and 10, spare
 cells and LANE_FENCE) once, by reviewers who had only the requirements and
-the plan. The LANE_FENCE patch had already been written when the release 1.2
+the plan, and the plan of the 1050 MHz grade (specification section 13)
+once, before design work, against the budgets, with the requirements, the
+plan and the grade's limits. The LANE_FENCE patch had already been written when the release 1.2
 review ran, so its findings were applied to the patch, the mapping and the
 documents afterwards. Each finding below is a concrete failing case
 worked through the plan, with its fix in the specification and the test or
@@ -425,3 +427,72 @@ of the ECO plan, findings 27 to 32 those of release 1.1, and findings 33 to
        power grid or the cells.
      - Wiring comparison of the metal-only revision, and the sign-off
        frozen check of the base layers.
+
+3. Findings on the 1050 MHz grade
+=================================
+
+Findings G1 to G5 are those of the review of the grade's plan. G1 to G4 are
+adopted; G5 is recorded and not adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan registered ``strm_ready`` before any logic. With ready high
+       at edges 1 and 2 and low at 3, the sink takes word A at edge 1, the
+       block pops only at edge 2 on the ready it saw at edge 1, so A goes
+       out twice and B is lost. The path itself was estimated at -38 ps at
+       0.952 ns (r6: +121.0 ps).
+     - Serious
+     - ``strm_ready`` stays combinational at the output stage, as interface
+       section 1.2 requires. The grade's RTL leaves the packer unchanged
+       (specification, section 13.4).
+     - The locked bench's stall runs on the grade's RTL and in gatesim on
+       its synthesized and final netlists (sign-off of the grade), and the
+       setup slack of the ``strm_ready`` class at SS in the grade's run
+       records.
+   * - G2
+     - The plan allowed useful skew for the macro inputs. Taking 24 ps of
+       the 60 ps macro clock lead at SS costs about 13 ps at FF, leaving a
+       register that feeds a macro pin directly at about -2 ps of hold, and
+       296 segment-buffer inputs would need hold buffers in south channels
+       already in full use.
+     - Serious
+     - The macro clock lead stays (the block's -60 ps planned at the memory
+       clock pins). The segment-buffer inputs met at 0.952 ns without an
+       earlier launch (specification, section 13.3).
+     - The grade's clock check (macro offset at least 40 ps), hold at FF
+       into every macro in sign-off, and the channel check's overflow and
+       SRAM-pin markers per channel, in the grade's run records.
+   * - G3
+     - The locked die goal was the 1.0 outline (at most 47,100 um2), so a
+       grade laid out 7.67 um wider than the 1.2 slot would pass.
+     - Serious
+     - Locked die goal of at most 45,205 um2; the grade's outline script
+       fixes the base revision's die and core, and sign-off holds the ports,
+       pins, pin order and outline to the routed base revision.
+     - Sign-off of the grade: die_area_um2 and the frozen check; the
+       floorplan check compares every macro's place with the routed base.
+   * - G4
+     - The fenced throughput goals stood only in a project configuration,
+       so a grade with 5.9 decisions a cycle under one fence would pass
+       every locked limit.
+     - Serious
+     - Both fenced goals are in the grade's locked limits (at least 6.0 and
+       0.3334).
+     - The fenced run of the locked bench on the grade, measured by
+       sign-off.
+   * - G5
+     - ``cells = 96000`` with the command's size ratio of 1.5 allows 144,000
+       synthesized cells.
+     - Minor as raised
+     - Not adopted, as finding 10: the setting is a ceiling at twice the
+       estimate. The grade's configuration caps placed cells at 65,000.
+     - Synthesized and placed cell counts in the grade's run table.
+

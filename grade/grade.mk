@@ -102,3 +102,23 @@ own-checks-grade: grade-final check-floorplan-grade
 views-grade: grade-final
 	$(MAKE) --no-print-directory -j 2 $(GRADE_RUN) views VIEW_DB=$(GRADE_RESULTS)/6_final.odb \
 	  VIEW_SDC_SHIFT=grade/constraints/$(DESIGN)_shift.sdc VIEW_OUT=$(GRADE_BUILD)/views
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+.PHONY: grade-pictures
+grade-pictures:
+	$(MAKE) --no-print-directory $(GRADE_RUN) pictures LAYOUT_PNG=runs/layout_1050.png \
+	  CONGESTION_PNG=runs/congestion_1050.png
+
+# ----------------------------------------------------------------------------
+# Path classes and unit places
+# ----------------------------------------------------------------------------
+# Setup by path class on the routed grade at SS, and where the loader, each
+# MQ coder and the packer stand (specification, section 11).
+GRADE_UNITS := u_loader. $(foreach lane,0 1 2 3,$(foreach coder,mr sp cu,g_lane[$(lane)].u_lane.u_coder_$(coder).)) u_packer.
+
+.PHONY: grade-classes
+grade-classes:
+	$(MAKE) --no-print-directory $(GRADE_RUN) path-classes
+	python3 scripts/cell_boxes.py $(GRADE_RESULTS)/6_final.def $(GRADE_UNITS)
