@@ -151,6 +151,19 @@ path-classes:
 	  || { tail -5 $(CHECK_DIR)/path_classes.log; exit 1; }
 	@grep "^path classes:" $(CHECK_DIR)/path_classes.log
 
+# Worst paths into and out of the macros and into the gate enables, setup at
+# SS and hold at FF in func (scripts/key_paths.tcl)
+KEY_SDC_DIR ?= $(dir $(FUNC_SDC))
+
+.PHONY: key-paths
+key-paths:
+	@mkdir -p $(CHECK_DIR)
+	for corner in SS FF; do \
+	  RESULTS_DIR=$(abspath $(RESULTS)) SDC_DIR=$(abspath $(KEY_SDC_DIR)) CORNER=$$corner MODE=func \
+	    $(LAYPNR) -threads 4 -exit -no_splash scripts/key_paths.tcl > $(CHECK_DIR)/key_paths_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/key_paths_$$corner.log; exit 1; }; \
+	  grep -E "^===|^Startpoint|^Endpoint|slack \(" $(CHECK_DIR)/key_paths_$$corner.log; done
+
 # ----------------------------------------------------------------------------
 # Unit table
 # ----------------------------------------------------------------------------
