@@ -120,5 +120,5 @@ GRADE_UNITS := u_loader. $(foreach lane,0 1 2 3,$(foreach coder,mr sp cu,g_lane[
 
 .PHONY: grade-classes
 grade-classes:
-	$(MAKE) --no-print-directory $(GRADE_RUN) path-classes
+	$(MAKE) --no-print-directory $(GRADE_RUN) path-classes key-paths
 	python3 scripts/cell_boxes.py $(GRADE_RESULTS)/6_final.def $(GRADE_UNITS)

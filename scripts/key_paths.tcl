@@ -3,7 +3,8 @@
 # ============================================================================
 # Runs in a layout session on a routed database with the flow's parasitics,
 # at one corner (CORNER = SS or FF) and in one mode (MODE = func or shift).
-# RESULTS_DIR names the flow's results folder. Setup paths are reported at
+# RESULTS_DIR names the flow's results folder and SDC_DIR the folder of the
+# mode's constraints (constraints/ by default). Setup paths are reported at
 # SS and hold paths at FF.
 
 proc setting {name default} {
@@ -13,6 +14,7 @@ proc setting {name default} {
 set results  [setting RESULTS_DIR build/flow/results/asap7/slope_t1/base]
 set corner   [setting CORNER SS]
 set mode     [setting MODE func]
+set sdc_dir  [setting SDC_DIR constraints]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # ----------------------------------------------------------------------------
@@ -29,7 +31,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 read_db $results/6_final.odb
 read_spef $results/6_final.spef
 set ::clock_tree_built 1
-read_sdc constraints/slope_t1_$mode.sdc
+read_sdc $sdc_dir/slope_t1_$mode.sdc
 set_propagated_clock [all_clocks]
 
 set check [expr {$corner eq "FF" ? "min" : "max"}]
