@@ -14,7 +14,7 @@ functional ECO (specification section 7) once before its patch was written,
 the plan of release 1.1 (specification section 8) once before its RTL
 change, and the plan of release 1.2 (specification sections 9 and 10, spare
 cells and LANE_FENCE) once, by reviewers who had only the requirements and
-the plan, and the plan of the 1050 MHz grade (specification section 13)
+the plan, and the plan of the 1050 MHz grade (specification section 11)
 once, before design work, against the budgets, with the requirements, the
 plan and the grade's limits. The LANE_FENCE patch had already been written when the release 1.2
 review ran, so its findings were applied to the patch, the mapping and the
@@ -452,7 +452,7 @@ adopted; G5 is recorded and not adopted.
      - Serious
      - ``strm_ready`` stays combinational at the output stage, as interface
        section 1.2 requires. The grade's RTL leaves the packer unchanged
-       (specification, section 13.4).
+       (specification, section 11.4).
      - The locked bench's stall runs on the grade's RTL and in gatesim on
        its synthesized and final netlists (sign-off of the grade), and the
        setup slack of the ``strm_ready`` class at SS in the grade's run
@@ -466,7 +466,7 @@ adopted; G5 is recorded and not adopted.
      - Serious
      - The macro clock lead stays (the block's -60 ps planned at the memory
        clock pins). The segment-buffer inputs met at 0.952 ns without an
-       earlier launch (specification, section 13.3).
+       earlier launch (specification, section 11.3).
      - The grade's clock check (macro offset at least 40 ps), hold at FF
        into every macro in sign-off, and the channel check's overflow and
        SRAM-pin markers per channel, in the grade's run records.

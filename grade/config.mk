@@ -12,3 +12,4 @@ export SLOPE_SDC         = $(SDC_FILE)
 export PRE_FLOORPLAN_TCL = $(GRADE_DIR)/outline.tcl
 export POST_CTS_TCL      = $(GRADE_DIR)/post_cts.tcl
 export POST_MACRO_PLACE_TCL = $(GRADE_DIR)/post_macro_place.tcl
+export PRE_IO_PLACEMENT_TCL = $(GRADE_DIR)/pins.tcl

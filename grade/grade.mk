@@ -45,6 +45,16 @@ $(GRADE_SRC)/design.json: $(METAL_SRC)/design.json $(GRADE_PATCH)
 	mv $(GRADE_STAGING) $(GRADE_SRC)
 
 # ----------------------------------------------------------------------------
+# Pins of the slot
+# ----------------------------------------------------------------------------
+# grade/base_pins.tcl is generated from the routed base revision's DEF and
+# committed, so that the grade's layout does not wait for the base's.
+.PHONY: grade-pins
+grade-pins: final
+	python3 scripts/pin_placement.py $(RESULTS)/6_final.def grade/base_pins.tcl \
+	  --source "the routed base revision (make grade-pins)"
+
+# ----------------------------------------------------------------------------
 # Synthesis and layout
 # ----------------------------------------------------------------------------
 # Each step runs the checks of the steps before it (constraints and timing

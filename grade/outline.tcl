@@ -5,7 +5,7 @@
 # block's routed base revision, not an outline sized from its own netlist.
 # The core starts 1.08 um (4 rows) inside the die and spans 620 rows of
 # 0.27 um and 4,897 sites of 0.054 um, as the block's outline script gives
-# for the 1.2 netlist (specification, section 13.2).
+# for the 1.2 netlist (specification, section 11.5).
 
 set core_margin 1.08
 set core_width  264.438

@@ -2,7 +2,7 @@
 # post_cts.tcl : the block's steps after the clock tree, with path classes
 # ============================================================================
 # The block's post_cts.tcl, with the setup endpoints of clk reported by path
-# class (specification, section 13) on the built tree before and after the
+# class (specification, section 11.3) on the built tree before and after the
 # repair.
 
 set flow_dir  [file join [file dirname [info script]] .. flow]

@@ -3,13 +3,21 @@
 # ============================================================================
 # The block's scan swap, then a region that holds the loader's cells at the
 # west end of the middle band, beside the coefficient pins, as the data flow
-# places it (specification, section 13.6). Without it the placer draws the
-# loader to the middle of its 1,024 write wires into the eight coefficient
-# buffers of the north row, at the north end of lane 1's north channel,
-# 90 um from the coefficient pins. The region is inclusive: other cells may
-# share it.
+# places it (specification, section 11.6). Without it the placer draws the
+# loader towards its 165 outputs (128 data bits, address, write enables,
+# claims and block information), which fan out to the eight coefficient
+# buffers of the north row, and it settles at the north end of lane 1's
+# north channel, about 90 um from the coefficient pins. The region is
+# inclusive: other cells may share it.
 
 source [file join [file dirname [info script]] .. flow scan_swap.tcl]
+
+# The trial layout (run g1) leaves the loader to the placer, as in the
+# block: GRADE_TRIAL=1.
+if {[info exists ::env(GRADE_TRIAL)] && $::env(GRADE_TRIAL)} {
+  puts "loader region: none (trial layout)"
+  return
+}
 
 set loader_box {1.08 45.0 25.08 75.0}
 

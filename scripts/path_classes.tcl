@@ -2,7 +2,7 @@
 # path_classes.tcl : setup endpoints of clk by path class
 # ============================================================================
 # Defines report_path_classes LABEL ?LIMIT_PS?, which prints, for each class
-# of section 13 of the specification, the number of clk endpoints whose
+# of section 11.3 of the specification, the number of clk endpoints whose
 # setup slack is below zero, the number below LIMIT_PS (default 100), and
 # the worst slack with its endpoint. It runs in a layout session once the
 # constraints are read and the parasitics are set or estimated:

@@ -27,7 +27,7 @@ reason = "the grade takes the slot of release 1.2: same die, core, ports, pin sh
 
 # ---------------------------------------------------------------- goals
 # Size of the grade: the block's 62,500 placed cells, with room for the
-# repair and hold buffers of the shorter period (specification, section 13)
+# repair and hold buffers of the shorter period (specification, section 11.7)
 [[goal]]
 figure = "placed_cells"
 max    = 65000
@@ -106,9 +106,9 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives b
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.request_toggle_q", "u_regs.request_seen", "u_regs.loaded_q", "u_regs.lane_busy_q",
-          "u_regs.blocks_in_gray_q", "u_regs.blocks_out_gray_q", "u_regs.sync_errors_gray_q"]
-reason = "request and acknowledge toggles, the loaded level, lane status and the Gray-coded counters, one bit per sync_2ff"
+from   = ["u_regs.request_toggle_q", "u_regs.request_seen", "u_regs.loaded_q", "u_regs.core_up_q",
+          "u_regs.lane_busy_q", "u_regs.blocks_in_gray_q", "u_regs.blocks_out_gray_q", "u_regs.sync_errors_gray_q"]
+reason = "request and acknowledge toggles, the loaded and out-of-reset levels, lane status and the Gray-coded counters, one bit per sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
