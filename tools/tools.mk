@@ -164,6 +164,14 @@ key-paths:
 	    || { tail -5 $(CHECK_DIR)/key_paths_$$corner.log; exit 1; }; \
 	  grep -E "^===|^Startpoint|^Endpoint|slack \(" $(CHECK_DIR)/key_paths_$$corner.log; done
 
+# Layout-added cells of the routed design by cause (scripts/repair_causes.tcl)
+.PHONY: repair-causes
+repair-causes:
+	@mkdir -p $(CHECK_DIR)
+	DB_FILE=$(abspath $(RESULTS))/6_final.odb $(LAYPNR) -threads 4 -exit -no_splash scripts/repair_causes.tcl \
+	  > $(CHECK_DIR)/repair_causes.log 2>&1 || { tail -5 $(CHECK_DIR)/repair_causes.log; exit 1; }
+	@sed -n '/^cells by cause/,$$p' $(CHECK_DIR)/repair_causes.log
+
 # ----------------------------------------------------------------------------
 # Unit table
 # ----------------------------------------------------------------------------
