@@ -124,11 +124,12 @@ grade-pictures:
 # ----------------------------------------------------------------------------
 # Path classes and unit places
 # ----------------------------------------------------------------------------
-# Setup by path class on the routed grade at SS, and where the loader, each
-# MQ coder and the packer stand (specification, section 11).
+# Setup by path class on the routed grade at SS, the key paths, the cells
+# that layout added by cause, and where the loader, each MQ coder and the
+# packer stand (specification, section 11).
 GRADE_UNITS := u_loader. $(foreach lane,0 1 2 3,$(foreach coder,mr sp cu,g_lane[$(lane)].u_lane.u_coder_$(coder).)) u_packer.
 
 .PHONY: grade-classes
 grade-classes:
-	$(MAKE) --no-print-directory $(GRADE_RUN) path-classes key-paths
+	$(MAKE) --no-print-directory $(GRADE_RUN) path-classes key-paths repair-causes
 	python3 scripts/cell_boxes.py $(GRADE_RESULTS)/6_final.def $(GRADE_UNITS)
