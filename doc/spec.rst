@@ -14,7 +14,9 @@ hyperspectral compressor. It codes code-blocks of 16 (x) by 16 (y) by 8 (z)
 quantized wavelet coefficients into one terminated codeword segment for each
 coding pass, and emits a record for each pass and for each block. The block
 is one flat design, top module ``slope_t1``, in the ASAP7 kit, with a 900 MHz
-core clock ``clk`` and a 100 MHz APB clock ``pclk``.
+core clock ``clk`` and a 100 MHz APB clock ``pclk``. A speed grade of the
+same block at a 1050 MHz core clock, ``slope_t1_1050``, is described in
+section 11.
 
 The block contains a loader, ``NUM_LANES`` coding lanes, an output packer and
 an APB4 register block. Every lane codes one code-block at a time. Its context
@@ -1769,3 +1771,252 @@ the run took 6.1 s of simulation on the RTL, and the twelve runs 14.2 s
 together; in gatesim it took 135 to 150 s on the synthesized netlist and
 445 to 455 s on the final one, and passed from every start.
 
+11. Speed grade at 1050 MHz
+===========================
+
+11.1 The grade
+--------------
+
+The level ``slope_t1_1050`` is the block at a core clock of 1050 MHz
+(0.952 ns, 0.9524 rounded down), seven times the 150 MHz readout sample
+clock. Its function is that of the metal-only revision (SLICE_CAUSAL, CTRL
+bit 2; LANE_FENCE, CTRL bits 7 to 4), here in the RTL, synthesized and laid
+out from the start. Its ports, clocks, modes and registers are the block's,
+and every target of the block holds for it except the core clock.
+
+Its sources are the metal-only revision's patched copy with
+``grade/slope_t1_1050.patch`` on top (``make grade-src``). The patch sets
+``clk`` to 0.952 ns and names the grade's flow settings and constraints in
+the design description, and changes one RTL file (section 11.4). The bench
+is the metal-only revision's, unchanged: the locked top testbench with the
+two locked bench patches, all twelve runs, and the fence testbench as the
+extra bench. The grade's constraints, outline, pins, flow settings and
+hooks are in ``grade/``, so that the base, ECO and metal-only revisions
+keep their layout inputs. Its sign-off configuration,
+``signoff/slope_t1_1050.toml``, includes the grade's locked limits.
+
+=========  ======  ==========  ===================  ==========================
+Clock      Mode    Period      Uncertainty (s / h)  Relation
+=========  ======  ==========  ===================  ==========================
+clk        func    0.952 ns    35 / 8 ps            core
+pclk       func    10 ns       300 / 8 ps           asynchronous to clk
+clk, pclk  shift   10 ns       35 / 8 ps            tester-driven
+=========  ======  ==========  ===================  ==========================
+
+At 1050 MHz, 6.0 decisions a cycle are 6.3 G decisions/s and 0.3334
+samples a cycle are 350 MS/s, with no lane fenced and with the worst single
+fence.
+
+11.2 Margins
+------------
+
+The grade keeps every margin of the block; only the core period and what
+is derived from it change.
+
+* Setup at SS (0.63 V, 100 C) with 5% derates on cells and nets, 10% on the
+  macros, and 35 ps of uncertainty: a register-to-register path has
+  952 - 35 = 917 ps less its setup time, against 1,076 ps at 900 MHz, so
+  every path of the block loses 159 ps.
+* Hold at SS and FF in func and shift with 8 ps of uncertainty, unchanged.
+  A shorter period makes no hold path easier, and SLVT cells on fast paths
+  make hold harder, so hold is closed again with the flow's margin of 10 ps.
+* Port budgets in ns as the block's (coefficient port 400 ps, stream port
+  560 ps, APB 4.5 ns), since the neighbours do not get faster. A
+  coefficient input therefore has 952 - 400 - 35 = 517 ps on the die,
+  against 676 ps at 900 MHz, and a stream output 357 ps.
+* The scan ports keep a loose budget of half a core period in func,
+  476 ps. The bounds on the reset inputs and on the clock-domain crossings
+  are one core period, 952 ps (``grade/constraints/slope_t1_func.sdc``).
+  Shift mode is the block's (``constraints/slope_t1_shift.sdc``).
+* The macros stay clocked 60 ps ahead of the registers (section 5.1): the
+  lead is what lets their inputs meet hold at FF without buffers, and
+  taking any of it for setup would cost hold (design review, G2).
+* Macro power for the static drop scales with the clock by 1050 / 900, to
+  3.5 and 1.75 mW.
+
+11.3 Path classes
+-----------------
+
+At 900 MHz the worst paths of runs r5 and r6 had 90 to 135 ps of slack in
+four classes, each of which loses 159 ps at 0.952 ns: the MQ coder's state
+loop, its context clock-gate enables, the registers into the segment
+buffers, and ``strm_ready`` into the packer queue and its gate. The grade's
+layout reports the setup endpoints of ``clk`` by class on the built tree,
+before and after the flow's repair (``grade/post_cts.tcl``), and on the
+routed design at SS (``make grade-classes``, ``scripts/path_classes.tcl``).
+A path from ``strm_ready`` or the coefficient port counts in that class
+whatever its endpoint; other paths count by their endpoint. Each entry
+gives the endpoints below 0 ps and the worst slack, where a class has an
+endpoint within 100 ps.
+
+Run g2, the grade's layout, in ps:
+
+================  =====================  =====================  ==============
+Class             tree built, before     tree built, after      routed, SS
+                  repair                 repair
+================  =====================  =====================  ==============
+MQ state loop     858, -273.0            0, +12.3               0, +21.3
+context gates     8, -150.5              0, +24.0               0, +38.9
+segment inputs    0, +14.5               0, +16.9               0, +46.6
+other macros      0, +33.9               0, over 100            0, over 100
+strm_ready        0, +33.5               0, +24.3               0, +33.2
+coefficient port  0, over 100            0, over 100            0, over 100
+other             1,289, -236.2          0, +21.4               0, +29.7
+================  =====================  =====================  ==============
+
+Synthesis at 0.952 ns maps the four classes for the shorter period: its
+estimate missed the clock by 8 ps, on the stream output path from
+``u_packer.queue_q[125]`` to ``strm_dist[23]``. With the clock tree built
+and placement parasitics, 2,155 endpoints failed: 858 in the MQ coders
+(worst -273.0 ps at ``g_lane[3].u_lane.u_coder_cu.length_q[12]``), eight
+lane and context clock-gate enables (worst -150.5 ps at lane 1's gate) and
+1,289 others (worst -236.2 ps at ``g_lane[1].u_lane.u_queue_cu.state[1]``).
+The flow's repair on the built tree (sizing, Vt swaps and buffers) closed
+every class, and the routed design keeps 21.3 ps on the coders' loop. The
+segment-buffer inputs and ``strm_ready`` never failed. No class needed an
+RTL change. The trial layout g1, without the loader region, failed fewer
+endpoints before the repair (461, worst -183.2 ps) and ended at +30.4 ps
+on the coders' loop; the two differ by the placement of every unit,
+which the loader region changes too.
+
+The key paths of the routed grade (``make grade-classes``, run g2):
+
+.. code-block:: text
+
+   setup, SS, into a macro            closed_length_q[9] -> lane 2 segment buffer       +46.6 ps
+   setup, SS, out of a macro          lane 1 coefficient buffer 0 -> next_window[3][4]  +363.3 ps
+   setup, SS, memory gate enable      closed_length_q[7] -> lane 0 segment buffer gate  +122.7 ps
+   setup, SS, coder context gate      u_coder_cu.stage0_ctx[0] -> clockgate$_698         +38.9 ps
+   setup, SS, other gate enable       strm_ready -> clockgate$_24 (packer)               +39.4 ps
+   setup, SS, out_ready gate enable   u_segment_writer.ready_q[0] -> clockgate$_343     +232.4 ps
+   hold, FF, into a macro             u_modeler.turn_group[2] -> lane 0 flag array       +16.0 ps
+   hold, FF, out of a macro           lane 1 flag array -> stage_ps_cu[0][3]            +140.7 ps
+   hold, FF, memory gate enable       u_modeler.front_pos[3] -> lane 2 flag read gate   +135.7 ps
+   hold, FF, coder context gate       u_coder_sp.stage0_ctx[1] -> clockgate$_419         +63.9 ps
+   hold, FF, other gate enable        u_queue_mr.write_sel[0] -> clockgate$_717          +47.9 ps
+   hold, FF, out_ready gate enable    u_segment_writer.ready_q[0] -> clockgate$_581      +52.4 ps
+
+11.4 RTL change and port behaviour
+----------------------------------
+
+The grade has one RTL change of its own, in ``apb_regs.sv``, called for by
+the locked bench and not by a timing path. At 0.952 ns the metal-only
+revision's RTL failed run ``slice_events``: "coef_ready rose before the
+configuration could be reloaded", in the first cycles after a long core
+reset. During that reset the APB side saw the core's loaded level low and
+started one transfer after another; the core took none while in reset,
+but a transfer that reached it in its first cycles after the release
+loaded it at once, before it had asked for a configuration, where
+interface section 4 has the core request the reload after its release.
+At 900 MHz the two clocks stand almost in the ratio 9 : 1, and no run of
+the bench met that timing; at 0.952 ns the ratio is 10.5 : 1.
+
+The change: a register ``core_up_q`` in the core is 0 in reset and 1 from
+the first edge after it, and reaches ``pclk`` through its own
+``sync_2ff``. The APB side asks for a reload only while that level is 1
+(``reload_needed = ~loaded_sync & core_up_sync & ~transfer_busy &
+~pending_q``). After a core reset, the first transfer therefore starts at
+least three ``pclk`` edges after the release, and ``coef_ready`` rises
+after it has arrived. A transfer started for a CTRL write is unchanged,
+and an APB reset alone still sends its value after its release. All twelve
+runs of the bench and the nine of the fence testbench pass on the changed
+RTL at 0.952 ns and at 1.111 ns.
+
+Nothing else changes at the ports, and the interface specification holds
+for the grade unchanged, section 1.2 included: ``strm_ready`` stays
+combinational, and a word transfers on the edge where ``strm_valid`` and
+``strm_ready`` are both high. Registering ``strm_ready`` ahead of the
+packer would send a word twice and lose the next one when ready falls
+(design review, G1); the path met without it (+33.2 ps into the packer's
+count, +39.4 ps into its gate). Every coder keeps one decision a cycle.
+
+The released revisions keep the earlier behaviour: their RTL and layouts
+are not changed, and their bench passes at 900 MHz. It is listed as a
+weakness of releases 1.0 to 1.2.1.
+
+11.5 Drop-in floorplan
+----------------------
+
+The grade takes the slot of release 1.2. ``grade/outline.tcl`` fixes the
+base revision's die (266.598 x 169.560 um, 45,204 um2) and core (264.438 x
+167.40 um from 1.08 um), in place of the block's outline from the netlist.
+The block's floorplan script then places the 18 macros as in the base,
+because their places count from the core. Every signal pin takes its
+layer and place in the routed base revision (``grade/base_pins.tcl``,
+generated by ``scripts/pin_placement.py``, ``make grade-pins``), so the pin
+order is the base's too. Sign-off's frozen check holds the ports, pin
+shapes, pin order and outline to the routed base revision, and the
+project's floorplan check compares every macro's master, place and
+orientation with it (``make check-floorplan-grade``). The spare islands
+follow the base revision's rules, placed by the same stage on the grade's
+placement, and pass the spare cell check: 27 islands of 20 cells in run
+g2, against 26 in the base, since the stage adds islands until every
+register is within reach.
+
+11.6 Loader and coder placement
+-------------------------------
+
+Section 4.2 places the loader at the west end of the middle band. In the
+routed base revision (r6), and so in the ECO and metal-only revisions,
+whose cells do not move, its 419 cells stand instead at the north end of
+lane 1's north channel: centre 100.7, 158.4 um, the middle 90% within x 78
+to 145 and y 142 to 167 um (``scripts/cell_boxes.py`` on the routed DEF),
+about 90 um from the coefficient pins. The loader's 165 outputs (128 data
+bits, address, write enables, claims and block information) fan out to all
+four lanes and their eight coefficient buffers along the north row,
+against 67 port wires, and nothing held it at the port, so the
+wire-driven placer drew it towards the buffers. The coefficient paths met
+all the same, with 676 ps on the die at 900 MHz.
+
+The grade places the loader from the data flow: an inclusive region at the
+west end of the middle band (x 1.08 to 25.08, y 45 to 75 um), beside the
+coefficient pins, holds its cells (``grade/post_macro_place.tcl``), and
+its write data cross to the buffers from there. In run g2 its 421 cells
+centre on 15.1, 68.4 um. The coefficient inputs have +231.9 ps of setup
+slack and ``coef_ready`` +292.4 ps, under the 400 ps budget. In the trial
+g1 without the region the loader settled at 45.9, 116.4 um, in lane 0's
+north channel, with +246.8 and +173.2 ps.
+
+The cells of each MQ coder in run g2 (``make grade-classes``), centre and
+the middle 90% in x and y, in um:
+
+==========  ==============  ====================  ====================
+Coder       Centre          x                     y
+==========  ==============  ====================  ====================
+lane 0 MRP  57.9, 67.8      47.6 - 69.1           55.1 - 78.6
+lane 0 SP   36.6, 86.8      26.7 - 42.0           70.2 - 124.5
+lane 0 CUP  33.6, 40.9      23.7 - 48.2           24.8 - 62.9
+lane 1 MRP  83.7, 26.2      72.7 - 95.5           15.1 - 49.4
+lane 1 SP   91.0, 76.2      83.6 - 97.5           57.2 - 89.6
+lane 1 CUP  113.0, 69.2     104.1 - 121.1         53.2 - 81.3
+lane 2 MRP  194.6, 18.3     185.2 - 203.7         2.4 - 51.8
+lane 2 SP   143.7, 36.4     134.8 - 158.5         17.6 - 60.5
+lane 2 CUP  163.9, 57.4     154.5 - 176.6         47.5 - 66.7
+lane 3 MRP  238.9, 60.7     219.9 - 253.0         48.6 - 69.7
+lane 3 SP   243.5, 37.0     218.4 - 258.2         23.2 - 66.2
+lane 3 CUP  247.7, 49.2     221.5 - 260.4         34.8 - 58.3
+==========  ==============  ====================  ====================
+
+The timing-driven placer keeps each coder's 285 to 290 cells, its state
+loop among them, in one cluster of its lane's column, most within 15 to
+25 um in x; lane 0's SP coder and lane 2's MRP coder run 50 um in y along
+their lanes' channels. No region holds a coder, since the loop met with
+21.3 ps at SS once routed.
+
+11.7 Sign-off of the grade
+--------------------------
+
+Run g2 passed the whole sign-off command on the grade at 0.952 ns with
+``--record`` (``SIGNOFF PASS slope_t1_1050: 29 passed``). Its setup slack
+at SS is +31.6 ps, on the MQ coder's state loop
+(``g_lane[1].u_lane.u_coder_mr.stage0_ctx[1]`` to ``interval_q[6]``), so
+the grade meets 0.952 ns with 3.3% of the period to spare, and its hold
+slack is +8.9 ps at FF. Workload power at TT is 76.8 mW (goal of the
+grade: at most 93 mW, the 80 mW goal of release 1.1 scaled by 1050 / 900),
+and 64,086 cells are placed (goal of the grade: at most 65,000, the
+block's 62,500 with room for the repair and hold buffers of the shorter
+period). The throughput goals hold a cycle as at 900 MHz: 8.5519 decisions
+and 0.563 samples with no fence, 6.4012 and 0.4214 with the worst single
+fence, which at 1050 MHz are 8.98 G decisions/s and 591 MS/s, and 6.72 G
+decisions/s and 442 MS/s. Run g2 (runs/g2.rst) gives every figure, the
+growth of placed cells over r6 by cause, and the layout picture.

@@ -16,6 +16,25 @@ slope_t1,setup_slack_ns,0.120957
 slope_t1,synth_cells,56222
 slope_t1,timed_endpoints,60326
 slope_t1,wire_length_um,443415
+slope_t1_1050,bench_cycles,58199
+slope_t1_1050,bench_decisions_per_cycle,8.5519
+slope_t1_1050,bench_decisions_per_sample,15.1889
+slope_t1_1050,bench_fenced_decisions_per_cycle,6.4012
+slope_t1_1050,bench_fenced_samples_per_cycle,0.4214
+slope_t1_1050,bench_samples_per_cycle,0.563
+slope_t1_1050,cell_area_um2,9977.62
+slope_t1_1050,core_area_um2,44266.9
+slope_t1_1050,die_area_um2,45204.4
+slope_t1_1050,excepted_endpoints,264
+slope_t1_1050,exceptions,16
+slope_t1_1050,hold_slack_ns,0.008869
+slope_t1_1050,max_delays_ns,10.952
+slope_t1_1050,period_ns,0.952
+slope_t1_1050,power_mw,76.7918
+slope_t1_1050,setup_slack_ns,0.03156
+slope_t1_1050,synth_cells,57217
+slope_t1_1050,timed_endpoints,60411
+slope_t1_1050,wire_length_um,469365
 slope_t1_eco,bench_cycles,58199
 slope_t1_eco,bench_decisions_per_cycle,8.5519
 slope_t1_eco,bench_decisions_per_sample,15.1889
