@@ -63,6 +63,12 @@ SLICE_CAUSAL bit (CTRL bit 2). A chip that will never set the bit can take
 either. The ECO revision with the bit clear codes every block exactly as the
 base does.
 
+The speed grade ``slope_t1_1050`` (release 1.3) takes the same slot at a
+core clock of 1050 MHz: the same die, outline, ports, pin shapes, pin order
+and macro places, the function of the metal-only revision (SLICE_CAUSAL and
+LANE_FENCE), and the port budgets of this section in ns. Its clock
+arrivals and timing views are its own (``make views-grade``).
+
 3. Port timing
 ==============
 
@@ -200,7 +206,11 @@ RESULTS is the results folder of the flow build folder FLOW_BUILD, so
 elsewhere is named directly, as in this example. ``make views-metal`` writes
 the views of the metal-only revision into ``build/metal_eco/views``; it ran
 on the layout of run meco2, and its abstract holds VDD, VSS and the 323
-signal pins of the other revisions.
+signal pins of the other revisions. ``make views-grade`` writes the views
+of the 1050 MHz grade into ``build/grade/views``, from its own functional
+constraints (``grade/constraints/slope_t1_func.sdc``); it ran on the layout
+of run g2 (3 minutes), and its abstract holds VDD, VSS and the same 323
+signal pins.
 
 .. code-block:: text
 

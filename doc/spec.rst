@@ -523,6 +523,13 @@ middle band      loader at the west end, packer and stream registers at the
                  meet the band
 ===============  =============================================================
 
+The loader's place in this table is the plan's. In the routed revisions
+of releases 1.1 to 1.2.1 the placer put the loader's cells at the north end
+of lane 1's north channel instead, about 90 um from the coefficient pins,
+drawn by its write wires to the eight coefficient buffers; the coefficient
+port met its budget there. The 1050 MHz grade holds the loader at the west
+end of the middle band by a placement region (section 11.6).
+
 The channels between the macros of release 1.1 are given in the table, from
 the project's channel check on run r5. Each lane's north channel lies between
 its two coefficient buffers, and its south channel between its flag array and
