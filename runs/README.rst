@@ -49,6 +49,7 @@ meco3   d91ce88  metal ECO sign-off  +123   0      +5     0         0      62,43
 rel5    6828f36  release sign-off    +121   0      +9     0         0      62,345     26,417 (60.1%)
 rel5    6828f36  release, ECO        +121   0      +9     0         0      62,437     26,427 (60.1%)
 rel5    6828f36  release, metal ECO  +123   0      +5     0         0      62,437     26,426 (60.1%)
+s3      588e2d5  synthesis, 1050     n/a    n/a    n/a    n/a       n/a    57,217     24,561
 g1      588e2d5  GDS, 1050 trial     +31    0      +9     0         n/a    63,185     26,674 (flow)
 g2      588e2d5  1050, sign-off      +32    0      +9     0         0      64,086     26,550 (60.4%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
@@ -105,6 +106,9 @@ registers; it is kept for its cell count only.
   beside the locked limits, one ``make signoff`` and one ``make release``
   call; SIGNOFF PASS, the release bars and every project check on all
   three revisions.
+* Row s3 is the synthesis of the grade at 0.952 ns (cells by sign-off's
+  count; its own estimate missed 952 ps by 8 ps), whose netlist runs g1
+  and g2 lay out.
 * ``g1.rst``: the trial of the 1050 MHz grade ``slope_t1_1050`` at 0.952 ns,
   with the loader left to the placer: path classes before and after the
   repair on the built tree and once routed, key paths and clocks; setup

@@ -100,6 +100,9 @@ modes):
    Endpoint: g_lane[0].u_lane.u_modeler.late_ps_sp[2]$_DFFE_PP_
                                            0.0089   slack (MET)
 
+No check failed on the routed design, so no ECO stage on the routed
+database was run.
+
 The mutants check: 29 of 30 caught and 20 of 20 control mutants; the
 survivor is the equivalent mutant of every release (bit 1 of
 ``plane_gap`` inverted ahead of ``>= 4``, in ``context_modeler.sv``). The
