@@ -146,8 +146,8 @@ early: cts
 ci-flow: synth check-floorplan test-check-floorplan early
 
 .PHONY: ci model-test bench bench-eco bench-metal bench-grade
-ci: model-test bench bench-eco bench-metal bench-grade test-fence-bench xcheck ci-flow equiv-place test-check-spares \
-    test-compare-wiring
+ci: model-test bench bench-eco bench-metal bench-grade test-fence-bench test-grade-reload xcheck ci-flow equiv-place \
+    test-check-spares test-compare-wiring
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py

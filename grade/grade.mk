@@ -133,3 +133,30 @@ GRADE_UNITS := u_loader. $(foreach lane,0 1 2 3,$(foreach coder,mr sp cu,g_lane[
 grade-classes:
 	$(MAKE) --no-print-directory $(GRADE_RUN) path-classes key-paths repair-causes
 	python3 scripts/cell_boxes.py $(GRADE_RESULTS)/6_final.def $(GRADE_UNITS)
+
+# ----------------------------------------------------------------------------
+# The reload after a core reset
+# ----------------------------------------------------------------------------
+# The locked bench's slice_events run at 0.952 ns must fail on the
+# metal-only revision's RTL, where a transfer started during a long core
+# reset loads the core before it asks, and pass on the grade's RTL
+# (specification, section 11.4).
+GRADE_BENCH_DIR = build/grade_reload
+GRADE_RELOAD    = +test=slice_events +period_ns=0.952
+
+.PHONY: test-grade-reload
+test-grade-reload: grade-src metal-src
+	rm -rf $(GRADE_BENCH_DIR) && mkdir -p $(GRADE_BENCH_DIR)
+	$(call BENCH_BUILD,slope_t1_tb,$(GRADE_BENCH_DIR)/grade_sim,\
+	  $(call design_files,$(GRADE_SRC)/design.json) $(FENCE_MODELS) $(GRADE_SRC)/tb/slope_t1_tb.sv) \
+	  > $(GRADE_BENCH_DIR)/grade_build.log 2>&1
+	$(call BENCH_BUILD,slope_t1_tb,$(GRADE_BENCH_DIR)/metal_sim,\
+	  $(call design_files,$(METAL_SRC)/design.json) $(FENCE_MODELS) $(METAL_TOP_BENCH)) \
+	  > $(GRADE_BENCH_DIR)/metal_build.log 2>&1
+	$(GRADE_BENCH_DIR)/grade_sim/Vslope_t1_tb $(GRADE_RELOAD) > $(GRADE_BENCH_DIR)/grade.log 2>&1 \
+	  || { grep "ERROR" $(GRADE_BENCH_DIR)/grade.log | head -5; exit 1; }
+	@grep -q "^BENCH PASS" $(GRADE_BENCH_DIR)/grade.log
+	@if $(GRADE_BENCH_DIR)/metal_sim/Vslope_t1_tb $(GRADE_RELOAD) > $(GRADE_BENCH_DIR)/metal.log 2>&1; then \
+	   echo "slice_events at 0.952 ns passed the metal-only revision's RTL"; exit 1; fi
+	@grep -m 1 "coef_ready rose before the configuration could be reloaded" $(GRADE_BENCH_DIR)/metal.log
+	@echo "reload after a core reset: slice_events at 0.952 ns passes on the grade and fails on the metal-only RTL"
