@@ -92,7 +92,10 @@ release-grade: grade-final final
 # the four-state reset check of the RTL and the final netlist, channels,
 # clocks, cell count, spare islands and the scan flush. The floorplan check
 # also holds the die, core and every macro's place and orientation to those
-# of the routed base revision (drop-in).
+# of the routed base revision (drop-in). The grade's spare flags stand in a
+# folder of their own: in the base revision's folder, a flags file written
+# after the grade's layout was taken as up to date and read against the
+# grade's islands.
 .PHONY: own-checks-grade check-floorplan-grade
 check-floorplan-grade: grade-place final
 	python3 scripts/check_floorplan.py --config flow/config.mk --outline grade/outline.tcl \
@@ -100,7 +103,7 @@ check-floorplan-grade: grade-place final
 	  --macros-as $(RESULTS)/6_final.def
 
 own-checks-grade: grade-final check-floorplan-grade
-	$(MAKE) --no-print-directory $(GRADE_RUN) xcheck xcheck-netlist check-channels check-clocks check-cells \
+	$(MAKE) --no-print-directory $(GRADE_RUN) SPARE_DIR=$(GRADE_BUILD)/spares xcheck xcheck-netlist check-channels check-clocks check-cells \
 	  check-spares scan-shift scan-shift-broken
 
 # ----------------------------------------------------------------------------
