@@ -52,6 +52,10 @@ rel5    6828f36  release, metal ECO  +123   0      +5     0         0      62,43
 s3      588e2d5  synthesis, 1050     n/a    n/a    n/a    n/a       n/a    57,217     24,561
 g1      588e2d5  GDS, 1050 trial     +31    0      +9     0         n/a    63,185     26,674 (flow)
 g2      588e2d5  1050, sign-off      +32    0      +9     0         0      64,086     26,550 (60.4%)
+rel6    626c7f6  release sign-off    +121   0      +9     0         0      62,345     26,417 (60.1%)
+rel6    626c7f6  release, ECO        +121   0      +9     0         0      62,437     26,427 (60.1%)
+rel6    626c7f6  release, metal ECO  +123   0      +5     0         0      62,437     26,426 (60.1%)
+rel6    626c7f6  release, 1050       +32    0      +9     0         0      64,086     26,550 (60.4%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -118,4 +122,9 @@ registers; it is kept for its cell count only.
   and the two faults that a first sign-off run found (the bench's reload
   after a core reset, the pin places); SIGNOFF PASS at 0.952 ns, recorded
   in ``signoff.csv``.
-
+* ``rel6.rst``: release 1.3 from clean clones beside the locked limits, one
+  ``make signoff`` call (commit 693cd71) and one ``make release`` call
+  (commit 626c7f6, after a first one at 693cd71 failed the grade's spare
+  check on a flags file shared with the base revision); SIGNOFF PASS, the
+  release bars and every project check on all four levels, every figure
+  equal to r6, eco3, meco3 and g2.

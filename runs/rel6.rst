@@ -24,10 +24,9 @@ call:
   the four levels in turn, then the own checks of the four. It ended with
   exit 2 (section 2).
 * ``make release`` in a clone of commit 626c7f6, which fixes the fault that
-  stopped the second clone, started at 07:41 UTC, alone on the machine
-  but for the CI run of section 5. It had passed the sign-off command with
-  ``--release`` on the base and ECO revisions when this record was
-  written, and had not ended.
+  stopped the second clone, from 07:41 to 09:58 UTC (136
+  minutes, alone on the machine but for the CI run of section 5, which ran
+  beside its first 13 minutes).
 
 Between 693cd71 and 626c7f6 only the recipe of ``make own-checks-grade``
 changed (section 2), so the ``make signoff`` call of 693cd71 stands for
@@ -60,8 +59,8 @@ and the check passed.
 Commit 626c7f6 gives the grade's flags a folder of their own
 (``build/grade/spares``). In the second clone, with that change, ``make
 own-checks-grade`` ran again and passed ("spares: dont_touch flags of 540
-cells and 27 tie nets read", "spares: PASS"), before the clone of 626c7f6
-was started.
+cells and 27 tie nets read", "spares: PASS") in the first minutes of the
+clone of 626c7f6.
 
 3. Result
 =========
@@ -80,9 +79,11 @@ was started.
    SIGNOFF PASS slope_t1_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS slope_t1_1050: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-   make release, commit 626c7f6                               (not ended)
+   make release, commit 626c7f6                               (exit 0)
    SIGNOFF PASS slope_t1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS slope_t1_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS slope_t1_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS slope_t1_1050: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 * The lock check ran and passed in every verdict, and the record check
   compared each level's figures with runs/signoff.csv and passed (19, 19,
@@ -99,7 +100,10 @@ was started.
   ("SCAN PASS: 16 chains flushed over 2048 cycles") with the broken chain
   seen to fail.
 * ``make release``: the release bars pass on all four levels, with coverage
-  and mutants from each design's own bench alone.
+  and mutants from each design's own bench alone. In the clone of 626c7f6
+  the own checks of the four levels then ran and passed, the grade's spare
+  check with its own flags ("dont_touch flags of 540 cells and 27 tie nets
+  read").
 * Neither call ran the project's own equivalence runs (``make eco-equiv``,
   ``make metal-equiv``); sign-off's equiv and rtl checks passed on every
   level.
@@ -108,8 +112,9 @@ was started.
 ==========
 
 Sign-off's figures of the ``make signoff`` clone, from each level's
-report; every figure of the ``make release`` clones equals them except the
-simulator's run times.
+report; every figure of both ``make release`` clones equals them except the
+simulator's run times (compared figure by figure in the four reports of
+each clone).
 
 ==================================  ===============  ===============  ===============  ===============
 Figure                              base (r6)        ECO (eco3)       metal-only       grade (g2)
@@ -165,5 +170,7 @@ wiring comparison.
   of the grade's netlists was made. Both stay listed weaknesses; sign-off's
   equiv and rtl checks passed on every level.
 * The equivalent mutant of every release survives on each level.
+* Not run: ``make signoff`` on commit 626c7f6, whose change from 693cd71
+  is the folder of the grade's spare flags alone (section 2).
 * Not run: ``--record`` in the clones (runs/signoff.csv holds the records
   of runs r6, eco3, meco3 and g2, which the record check compared).
