@@ -160,7 +160,9 @@ grade's, synthesis, placement with scan insertion and the floorplan check
 and its failing cases, early
 sign-off, the four-state reset check, the equivalence of the placed
 netlist with the RTL, and the failing cases of the spare check and the
-wiring comparison.
+wiring comparison. It passed again, with the same steps, on commit f38d575
+(release 1.3) in a clean clone with an empty HOME, alone on the machine, in
+765 s (12.8 minutes).
 
 6. Open
 =======
