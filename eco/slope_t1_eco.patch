@@ -1,5 +1,5 @@
 diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
-index d7dacda..503923f 100644
+index bab6236..6e6a89e 100644
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
 @@ -28,6 +28,7 @@ module apb_regs #(
@@ -28,9 +28,9 @@ index d7dacda..503923f 100644
 +  logic [2:0] ctrl_q;
 +  logic [2:0] hold_q;
    logic       request_toggle_q;
+   logic       hold_valid_q;
    logic       pending_q;
-   logic       acknowledge_sync;
-@@ -127,7 +128,7 @@ module apb_regs #(
+@@ -129,7 +130,7 @@ module apb_regs #(
      if (prst) begin
        ctrl_q <= CTRL_RESET;
      end else if (ctrl_write) begin
@@ -39,7 +39,7 @@ index d7dacda..503923f 100644
      end
    end
  
-@@ -160,7 +161,7 @@ module apb_regs #(
+@@ -169,7 +170,7 @@ module apb_regs #(
    logic       request_seen;
    logic       shadow_load;
    logic       shadow_clk;
@@ -48,7 +48,7 @@ index d7dacda..503923f 100644
    logic       loaded_q;
  
    sync_2ff u_sync_request (
-@@ -189,7 +190,7 @@ module apb_regs #(
+@@ -198,7 +199,7 @@ module apb_regs #(
    // hold_q is stable from the request toggle until the acknowledge returns
    always_ff @(posedge shadow_clk) begin
      if (rst) begin
@@ -57,7 +57,7 @@ index d7dacda..503923f 100644
      end else if (shadow_load) begin
        shadow_q <= hold_q;
      end
-@@ -203,9 +204,10 @@ module apb_regs #(
+@@ -212,9 +213,10 @@ module apb_regs #(
      end
    end
  
@@ -71,7 +71,7 @@ index d7dacda..503923f 100644
  
    sync_2ff u_sync_acknowledge (
      .clk (pclk),
-@@ -314,7 +316,7 @@ module apb_regs #(
+@@ -340,7 +342,7 @@ module apb_regs #(
          read_data = ID_VALUE;
        end
        ADDR_CTRL: begin

@@ -140,26 +140,29 @@ grade-classes:
 # ----------------------------------------------------------------------------
 # The reload after a core reset
 # ----------------------------------------------------------------------------
-# The locked bench's slice_events run at 0.952 ns must fail on the
-# metal-only revision's RTL, where a transfer started during a long core
-# reset loads the core before it asks, and pass on the grade's RTL
-# (specification, section 11.4).
+# The locked bench's slice_events run at 0.952 ns must pass on the grade's
+# RTL and fail on a copy without the reload mend of interface section 4,
+# where a transfer started during a long core reset loads the core before
+# it asks.
 GRADE_BENCH_DIR = build/grade_reload
 GRADE_RELOAD    = +test=slice_events +period_ns=0.952
+RELOAD_BAD     := tests/cases/reload_unmended.patch
 
 .PHONY: test-grade-reload
-test-grade-reload: grade-src metal-src
-	rm -rf $(GRADE_BENCH_DIR) && mkdir -p $(GRADE_BENCH_DIR)
+test-grade-reload: grade-src
+	rm -rf $(GRADE_BENCH_DIR) && mkdir -p $(GRADE_BENCH_DIR)/unmended
+	cp -r $(GRADE_SRC)/rtl $(GRADE_BENCH_DIR)/unmended/
+	patch -d $(GRADE_BENCH_DIR)/unmended -p1 --batch --forward --fuzz=0 -i $(abspath $(RELOAD_BAD))
 	$(call BENCH_BUILD,slope_t1_tb,$(GRADE_BENCH_DIR)/grade_sim,\
 	  $(call design_files,$(GRADE_SRC)/design.json) $(FENCE_MODELS) $(GRADE_SRC)/tb/slope_t1_tb.sv) \
 	  > $(GRADE_BENCH_DIR)/grade_build.log 2>&1
-	$(call BENCH_BUILD,slope_t1_tb,$(GRADE_BENCH_DIR)/metal_sim,\
-	  $(call design_files,$(METAL_SRC)/design.json) $(FENCE_MODELS) $(METAL_TOP_BENCH)) \
-	  > $(GRADE_BENCH_DIR)/metal_build.log 2>&1
+	$(call BENCH_BUILD,slope_t1_tb,$(GRADE_BENCH_DIR)/unmended_sim,\
+	  $(subst $(GRADE_SRC)/,$(GRADE_BENCH_DIR)/unmended/,$(call design_files,$(GRADE_SRC)/design.json)) \
+	  $(FENCE_MODELS) $(GRADE_SRC)/tb/slope_t1_tb.sv) > $(GRADE_BENCH_DIR)/unmended_build.log 2>&1
 	$(GRADE_BENCH_DIR)/grade_sim/Vslope_t1_tb $(GRADE_RELOAD) > $(GRADE_BENCH_DIR)/grade.log 2>&1 \
 	  || { grep "ERROR" $(GRADE_BENCH_DIR)/grade.log | head -5; exit 1; }
 	@grep -q "^BENCH PASS" $(GRADE_BENCH_DIR)/grade.log
-	@if $(GRADE_BENCH_DIR)/metal_sim/Vslope_t1_tb $(GRADE_RELOAD) > $(GRADE_BENCH_DIR)/metal.log 2>&1; then \
-	   echo "slice_events at 0.952 ns passed the metal-only revision's RTL"; exit 1; fi
-	@grep -m 1 "coef_ready rose before the configuration could be reloaded" $(GRADE_BENCH_DIR)/metal.log
-	@echo "reload after a core reset: slice_events at 0.952 ns passes on the grade and fails on the metal-only RTL"
+	@if $(GRADE_BENCH_DIR)/unmended_sim/Vslope_t1_tb $(GRADE_RELOAD) > $(GRADE_BENCH_DIR)/unmended.log 2>&1; then \
+	   echo "slice_events at 0.952 ns passed the grade's RTL without the reload mend"; exit 1; fi
+	@grep -m 1 "coef_ready rose before the configuration could be reloaded" $(GRADE_BENCH_DIR)/unmended.log
+	@echo "reload after a core reset: slice_events at 0.952 ns passes on the grade and fails without the reload mend"

@@ -109,9 +109,11 @@ module apb_regs #(
   logic [1:0] ctrl_q;
   logic [1:0] hold_q;
   logic       request_toggle_q;
+  logic       hold_valid_q;
   logic       pending_q;
   logic       acknowledge_sync;
   logic       loaded_sync;
+  logic       core_up_sync;
   logic       transfer_busy;
   logic       transfer_start;
   logic       reload_needed;
@@ -134,18 +136,25 @@ module apb_regs #(
   // A transfer is in flight from the request toggle until its acknowledge
   // returns. A core that lost its configuration asks for another one through
   // its loaded level, which also covers a transfer dropped by a core reset.
+  // A transfer starts only while the core is seen out of reset, so every
+  // transfer started before a core reset's release lands inside that reset.
   assign transfer_busy  = request_toggle_q ^ acknowledge_sync;
-  assign transfer_start = pending_q & ~transfer_busy;
+  assign transfer_start = pending_q & ~transfer_busy & core_up_sync;
   assign reload_needed  = ~loaded_sync & ~transfer_busy & ~pending_q;
 
+  // The toggle's own return to 0 under prst is no transfer, so hold_valid_q
+  // stays low until the first transfer after an APB reset and the core
+  // ignores that toggle.
   always_ff @(posedge pclk) begin
     if (prst) begin
       hold_q           <= CTRL_RESET;
+      hold_valid_q     <= 1'b0;
       request_toggle_q <= 1'b0;
       pending_q        <= 1'b1;
     end else begin
       if (transfer_start) begin
         hold_q           <= ctrl_q;
+        hold_valid_q     <= 1'b1;
         request_toggle_q <= ~request_toggle_q;
       end
       pending_q <= ctrl_write | reload_needed | (pending_q & ~transfer_start);
@@ -177,7 +186,7 @@ module apb_regs #(
     request_seen <= request_sync;
   end
 
-  assign shadow_load = (request_sync ^ request_seen) & ~rst;
+  assign shadow_load = (request_sync ^ request_seen) & hold_valid_q & ~rst;
 
   clock_gate u_shadow_gate (
     .clk         (clk),
@@ -217,6 +226,23 @@ module apb_regs #(
     .clk (pclk),
     .d   (loaded_q),
     .q   (loaded_sync)
+  );
+
+  // Core out of reset
+  logic core_up_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_up_q <= 1'b0;
+    end else begin
+      core_up_q <= 1'b1;
+    end
+  end
+
+  sync_2ff u_sync_core_up (
+    .clk (pclk),
+    .d   (core_up_q),
+    .q   (core_up_sync)
   );
 
   // ==========================================================================

@@ -112,8 +112,8 @@ reason = "request and acknowledge toggles, the loaded and out-of-reset levels, l
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.hold_q", "u_regs.fence_hold_q"]
-reason = "the configuration word and LANE_FENCE are held from the request toggle until the acknowledge returns, and the shadow loads on the synchronized toggle"
+from   = ["u_regs.hold_q", "u_regs.hold_valid_q", "u_regs.fence_hold_q"]
+reason = "the configuration word, its valid bit and LANE_FENCE are held from the request toggle until the acknowledge returns, and the shadow loads on the synchronized toggle"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

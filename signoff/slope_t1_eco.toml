@@ -23,7 +23,7 @@ start  = "$base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_regs.ctrl_q[2]$_DFFE_PP_", "u_regs.hold_q[2]$_DFFE_PP_",
           "u_regs.shadow_q[2]$_DFFE_PP_", "u_loader.slice_causal_q$_DFFE_PP_",
-          "u_loader.load_info_q[16]$_DFFE_PP_", "_086699_", "_091835_", "_091836_", "_091837_",
+          "u_loader.load_info_q[16]$_DFFE_PP_", "_086766_", "_092373_",
           "g_lane[0].u_lane.info_wait[16]$_DFFE_PP__1049", "g_lane[1].u_lane.info_wait[16]$_DFFE_PP__1075",
           "g_lane[2].u_lane.info_wait[16]$_DFFE_PP__1101", "g_lane[3].u_lane.info_wait[16]$_DFFE_PP__1127"]
 reason = "SLICE_CAUSAL: flip-flops of CTRL bit 2 and of its loader copy, and gates and tie cells of the base left without a load"
@@ -112,14 +112,14 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives b
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.request_toggle_q", "u_regs.request_seen", "u_regs.loaded_q", "u_regs.lane_busy_q",
-          "u_regs.blocks_in_gray_q", "u_regs.blocks_out_gray_q", "u_regs.sync_errors_gray_q"]
-reason = "request and acknowledge toggles, the loaded level, lane status and the Gray-coded counters, one bit per sync_2ff"
+from   = ["u_regs.request_toggle_q", "u_regs.request_seen", "u_regs.loaded_q", "u_regs.core_up_q",
+          "u_regs.lane_busy_q", "u_regs.blocks_in_gray_q", "u_regs.blocks_out_gray_q", "u_regs.sync_errors_gray_q"]
+reason = "request and acknowledge toggles, the loaded and out-of-reset levels, lane status and the Gray-coded counters, one bit per sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.hold_q"]
-reason = "the configuration word is held from the request toggle until the acknowledge returns, and the shadow loads on the synchronized toggle"
+from   = ["u_regs.hold_q", "u_regs.hold_valid_q"]
+reason = "the configuration word and its valid bit are held from the request toggle until the acknowledge returns, and the shadow loads on the synchronized toggle"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
