@@ -40,7 +40,7 @@ def build(patch):
     prst_port = (test_mode & ~port("presetn") | ~test_mode & state("u_apb_reset.stage2")) & MASK
     rst = (test_mode & ~port("rst_n") | ~test_mode & state("u_core_reset.stage3")) & MASK
     busy = state("u_regs.request_toggle_q") ^ state("u_regs.u_sync_acknowledge.stage2")
-    transfer_start = state("u_regs.pending_q") & ~busy & MASK
+    transfer_start = state("u_regs.pending_q") & ~busy & state("u_regs.u_sync_core_up.stage2") & MASK
     access_start = port("psel") & ~state("u_regs.pready_q") & MASK
     ctrl_decode = MASK
     for bit in range(12):
@@ -209,6 +209,168 @@ def build(patch):
         patch.connect(gate, "B", old)
         patch.connect(gate, "Y", net)
         patch.connect(data, "D", net)
+
+    def true_value(label, name, near):
+        """A net that carries register name, or its QN through a spare inverter."""
+        same, inverse = simulation.find(state(name))
+        if any(simulation.drivers.get(net) for net in same):
+            return patch.anchor(label, state(name), near)
+        gate = patch.take("inv", near, f"{label} true output")
+        net = patch.new_net(label.replace("[", "_").replace("]", "").replace(".", "_"))
+        patch.connect(gate, "A", pin_net(register(name), "QN"))
+        patch.connect(gate, "Y", net)
+        return net
+
+    # ------------------------------------------------------------------------
+    # Loader: a header that cuts a block in a fenced lane
+    # ------------------------------------------------------------------------
+    # fence_hit is in_block_q with the claimed lane fenced. It closes ENABLE
+    # for the loader (every functional load of cfg_enable moves to
+    # loader_enable), and with a header beat (fence_cut) it ends the block,
+    # reports it done to its lane with no word and counts a sync error.
+    in_block = register("u_loader.in_block_q")
+    lane_regs = [register(f"u_loader.lane_q[{lane}]") for lane in range(LANES)]
+    done_regs = [register(f"u_loader.load_done_q[{lane}]") for lane in range(LANES)]
+
+    # The loader's registers spread over the middle band. The fence test
+    # sits by the shadow bank, where the lane and fence bits meet, and the
+    # cut is made there too, so that the chain crosses few islands.
+    fence_true = []
+    for lane in range(LANES):
+        gate = patch.take("inv", shadow_island, f"fence_shadow_q[{lane}] true output")
+        net = patch.new_net(f"fence_shadow_q_{lane}")
+        patch.connect(gate, "A", shadow_not[lane])
+        patch.connect(gate, "Y", net)
+        fence_true.append(net)
+    lane_true = [true_value(f"lane_q[{lane}]", f"u_loader.lane_q[{lane}]", shadow_island) for lane in range(LANES)]
+    pairs = []
+    for first in (0, 2):
+        gate = patch.take("ao22", shadow_island, f"lanes {first} and {first + 1} fenced")
+        net = patch.new_net(f"fence_pair_{first}")
+        patch.connect(gate, "A1", lane_true[first])
+        patch.connect(gate, "A2", fence_true[first])
+        patch.connect(gate, "B1", lane_true[first + 1])
+        patch.connect(gate, "B2", fence_true[first + 1])
+        patch.connect(gate, "Y", net)
+        pairs.append(net)
+    gate = patch.take("or2", shadow_island, "claimed lane fenced")
+    fenced = patch.new_net("fence_lane")
+    patch.connect(gate, "A", pairs[0])
+    patch.connect(gate, "B", pairs[1])
+    patch.connect(gate, "Y", fenced)
+    block_true = true_value("in_block_q", "u_loader.in_block_q", shadow_island)
+    gate, (first, second) = patch.take_and(shadow_island, "fence_hit")
+    hit = patch.new_net("fence_hit")
+    patch.connect(gate, first, fenced)
+    patch.connect(gate, second, block_true)
+    patch.connect(gate, "Y", hit)
+
+    # loader_enable, low-active like the shadow register's QN
+    enable_reg = register("u_regs.shadow_q[0]")
+    enable_not = pin_net(enable_reg, "QN")
+    gate = patch.take("or2", patch.where(enable_reg), "loader_enable")
+    loader_enable_not = patch.new_net("loader_enable_n")
+    patch.connect(gate, "A", enable_not)
+    patch.connect(gate, "B", hit)
+    patch.connect(gate, "Y", loader_enable_not)
+
+    def move_loads(net):
+        """Every load of net but the scan path moves to loader_enable_n."""
+        scan = patch.scan_load(net)
+        for inst, pin in list(simulation.loads.get(net, [])):
+            if scan is not None and (inst, pin) == scan:
+                if pin != "SI":
+                    move_loads(instances[inst][1]["Y"])
+                continue
+            patch.connect(inst, pin, loader_enable_not)
+
+    move_loads(enable_not)
+
+    # fence_cut, and its inverse by in_block_q
+    head_valid = register("u_loader.head_valid_q")
+    header_value = state("u_loader.head_valid_q") & state("u_loader.head_sob_q")
+    same, inverse = simulation.find(header_value)
+    if any(simulation.drivers.get(net) for net in same):
+        header = patch.anchor("header_beat", header_value, patch.where(head_valid))
+    else:
+        gate = patch.take("nor2", patch.where(head_valid), "header_beat")
+        header = patch.new_net("header_beat")
+        patch.connect(gate, "A", pin_net(head_valid, "QN"))
+        patch.connect(gate, "B", pin_net(register("u_loader.head_sob_q"), "QN"))
+        patch.connect(gate, "Y", header)
+    gate, (first, second) = patch.take_and(shadow_island, "fence_cut")
+    cut = patch.new_net("fence_cut")
+    patch.connect(gate, first, header)
+    patch.connect(gate, second, hit)
+    patch.connect(gate, "Y", cut)
+    gate = patch.take("nand2", patch.where(in_block), "fence_cut, inverted")
+    cut_not = patch.new_net("fence_cut_n")
+    patch.connect(gate, "A", header)
+    patch.connect(gate, "B", hit)
+    patch.connect(gate, "Y", cut_not)
+
+    # in_block_q falls on the cut
+    old = pin_net(in_block, "D")
+    gate, (first, second) = patch.take_and(patch.where(in_block), "in_block_q cut")
+    net = patch.new_net("in_block_d")
+    patch.connect(gate, first, old)
+    patch.connect(gate, second, cut_not)
+    patch.connect(gate, "Y", net)
+    patch.connect(in_block, "D", net)
+
+    # load_done_q[lane] on the cut, and one sync error
+    for lane in range(LANES):
+        done = done_regs[lane]
+        old = pin_net(done, "D")
+        lane_true = true_value(f"lane_q[{lane}]", f"u_loader.lane_q[{lane}]", patch.where(done))
+        gate = patch.take("ao21", patch.where(done), f"load_done_q[{lane}] cut")
+        net = patch.new_net(f"load_done_d_{lane}")
+        patch.connect(gate, "A1", cut)
+        patch.connect(gate, "A2", lane_true)
+        patch.connect(gate, "B", old)
+        patch.connect(gate, "Y", net)
+        patch.connect(done, "D", net)
+    errors = register("u_loader.count_sync_error_q")
+    old = pin_net(errors, "D")
+    gate = patch.take("ao21", patch.where(errors), "count_sync_error_q cut")
+    net = patch.new_net("count_sync_error_d")
+    patch.connect(gate, "A1", cut)
+    patch.connect(gate, "A2", cut)
+    patch.connect(gate, "B", old)
+    patch.connect(gate, "Y", net)
+    patch.connect(errors, "D", net)
+
+    # ------------------------------------------------------------------------
+    # Lanes: a load done with no word frees its buffer
+    # ------------------------------------------------------------------------
+    for lane in range(LANES):
+        prefix = f"g_lane[{lane}].u_lane"
+        fill = register(f"{prefix}.fill_buf")
+        near_lane = patch.where(fill)
+        done_not = patch.anchor(f"~load_done[{lane}]", state(f"u_loader.load_done_q[{lane}]"), near_lane,
+                                polarity=False)
+        write = true_value(f"load_we[{lane}]", f"u_loader.load_we_q[{lane}]", near_lane)
+        gate = patch.take("nor2", near_lane, f"lane {lane} cut load")
+        cut_load = patch.new_net(f"cut_load_{lane}")
+        patch.connect(gate, "A", done_not)
+        patch.connect(gate, "B", write)
+        patch.connect(gate, "Y", cut_load)
+        fill_true = true_value(f"fill_buf[{lane}]", f"{prefix}.fill_buf", near_lane)
+        for buffer, select in ((0, pin_net(fill, "QN")), (1, fill_true)):
+            gate = patch.take("nand2", near_lane, f"lane {lane} buffer {buffer} kept")
+            keep = patch.new_net(f"buffer_keep_{lane}_{buffer}")
+            patch.connect(gate, "A", cut_load)
+            patch.connect(gate, "B", select)
+            patch.connect(gate, "Y", keep)
+            for bit in range(2):
+                flop = register(f"{prefix}.buffer_state[{buffer}][{bit}]")
+                old = pin_net(flop, "D")
+                gate, (first, second) = patch.take_and(patch.where(flop), f"lane {lane} buffer_state[{buffer}][{bit}]")
+                net = patch.new_net(f"buffer_state_d_{lane}_{buffer}_{bit}")
+                patch.connect(gate, first, old)
+                patch.connect(gate, second, keep)
+                patch.connect(gate, "Y", net)
+                patch.connect(flop, "D", net)
 
     # ------------------------------------------------------------------------
     # Scan: each bank joins the chain after its analog register

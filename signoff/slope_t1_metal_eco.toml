@@ -122,14 +122,14 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives b
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.request_toggle_q", "u_regs.request_seen", "u_regs.loaded_q", "u_regs.lane_busy_q",
-          "u_regs.blocks_in_gray_q", "u_regs.blocks_out_gray_q", "u_regs.sync_errors_gray_q"]
-reason = "request and acknowledge toggles, the loaded level, lane status and the Gray-coded counters, one bit per sync_2ff"
+from   = ["u_regs.request_toggle_q", "u_regs.request_seen", "u_regs.loaded_q", "u_regs.core_up_q",
+          "u_regs.lane_busy_q", "u_regs.blocks_in_gray_q", "u_regs.blocks_out_gray_q", "u_regs.sync_errors_gray_q"]
+reason = "request and acknowledge toggles, the loaded and out-of-reset levels, lane status and the Gray-coded counters, one bit per sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.hold_q", "spare_19_sdfh_0", "spare_19_sdfh_1", "spare_19_sdfh_2", "spare_19_sdfh_3"]
-reason = "the configuration word is held from the request toggle until the acknowledge returns, and the shadow loads on the synchronized toggle; the spare flip-flops of island 19 hold LANE_FENCE (fence_hold_q) (specification, section 10)"
+from   = ["u_regs.hold_q", "u_regs.hold_valid_q", "spare_24_sdfh_0", "spare_24_sdfh_1", "spare_22_sdfh_3", "spare_24_sdfh_2"]
+reason = "the configuration word and its valid bit are held from the request toggle until the acknowledge returns, and the shadow loads on the synchronized toggle; the spare flip-flops of islands 22 and 24 hold LANE_FENCE (fence_hold_q) (specification, section 10)"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
