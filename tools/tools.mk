@@ -104,6 +104,18 @@ equiv-place: $(RESULTS)/3_place.odb
 # FOLDER/VTOP, which runs from the project root.
 BENCH_BUILD = poppy verilate --binary --timing -Wno-fatal --top-module $(1) -Mdir $(2) -j 4 $(3)
 
+# $(call BENCH_VERDICT,LOG,NAME) follows the run in the same shell line. The
+# run passes when it exits 0, its last line above the closing report (the
+# lines that start with "- ") is BENCH PASS, and its log holds no BENCH FAIL,
+# %Error or failed assertion. A failed run adds one to the shell's $failed.
+BENCH_VERDICT = status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] \
+     && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(1); then \
+    echo "$(2): pass"; \
+  else \
+    echo "$(2): FAIL (exit $$status)"; grep -m 4 '^ERROR' $(1); failed=$$((failed + 1)); \
+  fi
+
 # ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
