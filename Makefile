@@ -64,6 +64,7 @@ include eco/metal_eco.mk
 include tools/metal_eco.mk
 include tools/spares.mk
 include grade/grade.mk
+include tests/reload/reload.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
