@@ -147,7 +147,8 @@ early: cts
 ci-flow: synth check-floorplan test-check-floorplan early
 
 .PHONY: ci model-test bench bench-eco bench-metal bench-grade
-ci: model-test bench bench-eco bench-metal bench-grade test-fence-bench test-grade-reload xcheck ci-flow equiv-place \
+ci: model-test bench bench-eco bench-metal bench-grade test-fence-bench test-grade-reload test-reset-reload \
+    test-fence-cut xcheck ci-flow equiv-place \
     test-check-spares test-compare-wiring
 
 model-test:
@@ -285,7 +286,7 @@ release-metal: metal-final metal-synth
 own-checks-eco: check-frozen test-check-frozen
 	$(MAKE) $(ECO_RUN) xcheck-netlist check-channels check-clocks check-cells scan-shift scan-shift-broken
 
-own-checks-metal: check-spares-metal test-check-spares metal-wiring
+own-checks-metal: check-spares-metal test-check-spares metal-wiring test-fence-cut
 	$(MAKE) $(METAL_RUN) xcheck-netlist check-channels check-clocks check-cells scan-shift scan-shift-broken
 
 # Hand-off views of the metal-only revision
@@ -300,7 +301,7 @@ metal-wiring: $(METAL_RESULTS)/6_final.def
 	$(MAKE) compare-wiring START_DEF=$(ECO_RESULTS)/6_final.def FINAL_DEF=$(METAL_RESULTS)/6_final.def
 
 own-checks: xcheck xcheck-netlist check-channels check-clocks check-floorplan check-cells test-check-cells \
-            check-spares scan-shift scan-shift-broken
+            check-spares scan-shift scan-shift-broken test-reset-reload
 
 # Placed cells against the corrected plan (specification, section 3.6)
 PLANNED_CELLS := 61500

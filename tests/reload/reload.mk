@@ -38,6 +38,21 @@ test-reset-reload: eco-src metal-src grade-src
 	 done;) \
 	 test $$failed -eq 0 || { echo "reload after a core reset: $$failed runs failed"; exit 1; }
 	@echo "reload after a core reset: every run passes on the four levels"
+	mkdir -p $(RELOAD_DIR)/unmended
+	cp -r $(GRADE_SRC)/rtl $(RELOAD_DIR)/unmended/
+	patch -d $(RELOAD_DIR)/unmended -p1 --batch --forward --fuzz=0 -i $(abspath $(RELOAD_BAD))
+	$(call BENCH_BUILD,core_reset_tb,$(RELOAD_DIR)/unmended_sim,\
+	  $(subst $(GRADE_SRC)/,$(RELOAD_DIR)/unmended/,$(call design_files,$(GRADE_SRC)/design.json)) \
+	  $(FENCE_MODELS) $(RELOAD_BENCH)) > $(RELOAD_DIR)/unmended_build.log 2>&1
+	@failed=0; \
+	 for run in $(RELOAD_RUNS); do \
+	   log=$(RELOAD_DIR)/unmended_$$run.log; \
+	   $(RELOAD_DIR)/unmended_sim/Vcore_reset_tb +test=$$run +level=grade \
+	     +period_ns=$(call clk_period,$(GRADE_SRC)/design.json) > $$log 2>&1; \
+	   $(call BENCH_VERDICT,$$log,reload unmended grade $$run); \
+	 done; \
+	 test $$failed -eq $(words $(RELOAD_RUNS)) || { echo "reload bench: $$failed of $(words $(RELOAD_RUNS)) runs failed the grade without the mend"; exit 1; }
+	@echo "reload after a core reset: every run fails on the grade without the mend"
 
 # ----------------------------------------------------------------------------
 # Headers that cut a block in a fenced lane
@@ -46,6 +61,7 @@ test-reset-reload: eco-src metal-src grade-src
 FENCE_CUT_RUNS   := cut_fenced cut_all_fenced
 FENCE_CUT_DIR     = build/fence_cut
 FENCE_CUT_LEVELS := metal grade
+FENCE_CUT_BAD    := tests/fence/no_cut_fence.patch
 
 fence_json_metal = $(METAL_SRC)/design.json
 fence_json_grade = $(GRADE_SRC)/design.json
@@ -67,3 +83,17 @@ test-fence-cut: metal-src grade-src
 	 done;) \
 	 test $$failed -eq 0 || { echo "headers that cut a fenced lane: $$failed runs failed"; exit 1; }
 	@echo "headers that cut a fenced lane: every run passes on the metal-only revision and the grade"
+	mkdir -p $(FENCE_CUT_DIR)/uncut
+	cp -r $(METAL_SRC)/rtl $(FENCE_CUT_DIR)/uncut/
+	patch -d $(FENCE_CUT_DIR)/uncut -p1 --batch --forward --fuzz=0 -i $(abspath $(FENCE_CUT_BAD))
+	$(call BENCH_BUILD,lane_fence_tb,$(FENCE_CUT_DIR)/uncut_sim,\
+	  $(subst $(METAL_SRC)/,$(FENCE_CUT_DIR)/uncut/,$(call design_files,$(METAL_SRC)/design.json)) \
+	  $(FENCE_MODELS) $(FENCE_BENCH)) > $(FENCE_CUT_DIR)/uncut_build.log 2>&1
+	@failed=0; \
+	 for run in $(FENCE_CUT_RUNS); do \
+	   log=$(FENCE_CUT_DIR)/uncut_$$run.log; \
+	   $(FENCE_CUT_DIR)/uncut_sim/Vlane_fence_tb +test=$$run +period_ns=1.111 > $$log 2>&1; \
+	   $(call BENCH_VERDICT,$$log,fence uncut metal $$run); \
+	 done; \
+	 test $$failed -eq $(words $(FENCE_CUT_RUNS)) || { echo "fence bench: $$failed of $(words $(FENCE_CUT_RUNS)) cut runs failed without the mend"; exit 1; }
+	@echo "headers that cut a fenced lane: every run fails on the metal-only revision without the mend"
