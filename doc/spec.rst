@@ -369,7 +369,10 @@ load_info          ldr    {slice_causal, bypass, band[1:0], tag[7:0],
 =================  =====  ====================================================
 
 A claimed buffer stays claimed if the loader drops a partial block; the next
-block is written into the same buffer.
+block is written into the same buffer. In the metal-only revision and the
+grade, where the partial block's lane is fenced, the loader instead raises
+``load_done`` with no ``load_we``, and the lane frees that buffer; the next
+block goes to another lane (section 10.2).
 
 3.4 Lane to packer
 ------------------
@@ -475,10 +478,12 @@ latest release with 5% margin: 61,500 for release 1.1 (61,496 in run r5).
 4.1 Outline
 -----------
 
-The outline is sized from the synthesized netlist at 56% starting
-utilization, macros included, with a core 1.6 times as wide as it is tall
-(``flow/outline.tcl``). It was derived again at the RTL freeze of release
-1.1 from its netlist. The table gives both.
+The outline was sized from the synthesized netlist at 56% starting
+utilization, macros included, with a core 1.6 times as wide as it is tall.
+It was derived again at the RTL freeze of release 1.1 from its netlist, and
+``flow/outline.tcl`` holds that outline since, so that later netlists keep
+the die and the macro places of the released revisions. The table gives
+both.
 
 ==========================  ===============================  ===============================
 Quantity                    Release 1.0 (run r1)             Release 1.1 (run r5)
@@ -500,8 +505,8 @@ bottom core edges have their M4 pins on tracks. That rounding sets the
 height, so the measured ratio is 1.58 : 1 for the core of release 1.1
 (264.44 x 167.40 um) and 1.57 : 1 for its die (266.60 x 169.56 um), against
 the 1.6 : 1 that sizes the outline. The area stays at 56% utilization,
-which is the figure that matters for routing, and release 1.2 keeps this
-die.
+which is the figure that matters for routing, and every later release
+keeps this die.
 
 4.2 Regions
 -----------
@@ -625,10 +630,20 @@ check holds the mean to 385 ps, 10% above the plan.
 
 Every crossing between ``clk`` and ``pclk`` goes through a ``sync_2ff``, or is
 held data qualified by one: the CTRL request and acknowledge toggles, the
-core's loaded level, each LANE_BUSY bit and each bit of the Gray-coded
-counters are synchronized; the configuration word is held in ``pclk`` from the
-request until the acknowledge returns and loads the shadow on the
-synchronized toggle. The constraints bound every crossing and both reset
+core's loaded and out-of-reset levels, each LANE_BUSY bit and each bit of
+the Gray-coded counters are synchronized; the configuration word and its
+valid bit are held in ``pclk`` from the request until the acknowledge
+returns and load the shadow on the synchronized toggle.
+
+A transfer starts only while the APB side sees the out-of-reset level
+(``core_up_q``, 0 in reset and 1 from the first edge after it) at 1. With
+``rst_n`` low for at least four ``pclk`` periods and four ``clk`` cycles,
+that level is seen low in every core reset, and a transfer started before
+the release reaches the core while it is still in reset, one ``clk`` period
+of wire and three ``clk`` edges of synchronizer after its start. The valid
+bit (``hold_valid_q``) is 0 from an APB reset until the first transfer
+after it, so the core ignores the toggle's own return to 0 under that
+reset. The constraints bound every crossing and both reset
 inputs by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
 ``set_false_path -hold``.
 
@@ -712,6 +727,14 @@ all    16      15.19                           8,460              29,324
 
 The decision count of this case is the same with SLICE_CAUSAL set. The
 generator prints the decisions a sample of every block of the case.
+
+The throughput goals are measured and met with BYPASS at 1, its reset
+value. With BYPASS at 0 every bit-plane is arithmetic-coded, and the
+busiest-pass count of 29,324 cycles a block bounds four lanes at about 0.28
+samples a cycle (4 x 2,048 / 29,324) and 4.2 decisions a cycle on the
+workload, which is about 250 MS/s at 900 MHz, under the instrument's 300
+MS/s. A stream that needs the instrument's rate must be coded with BYPASS
+at 1.
 
 7. Functional ECO: SLICE_CAUSAL
 ===============================
@@ -1283,7 +1306,7 @@ is.
 ---------------
 
 The change is a third patch in ``eco/``, applied after the SLICE_CAUSAL
-patches. It touches three files.
+patches. It touches four files.
 
 ===============  ============================================================
 File             Change
@@ -1297,12 +1320,21 @@ slope_t1.sv      ``cfg_lane_fence`` is wired from the register block to the
                  loader.
 coef_loader.sv   ``free_q`` takes ``load_free`` ANDed with the inverse of
                  ``cfg_lane_fence``, so the round robin offers a fenced lane
-                 no block.
+                 no block. ``fence_hit`` is ``in_block_q`` with the claimed
+                 lane fenced. It holds ``loader_enable``, the ENABLE that
+                 the loader uses, at 0, and with a header beat
+                 (``fence_cut``) it clears ``in_block_q``, raises
+                 ``load_done`` to the lane with no ``load_we`` and counts a
+                 sync error.
+coding_lane.sv   A ``load_done`` with no ``load_we`` frees the buffer being
+                 loaded.
 ===============  ============================================================
 
 Because ``take_header`` needs a chosen lane for a new block, a header waits
 in the loader while no lane is both free and unfenced, and the input buffer
-then stops the port.
+then stops the port. A header that cuts a block in a fenced lane is not
+taken in the cycle of the cut. It is taken as a new block, by the round
+robin, from the next cycle on.
 
 10.3 Mapping onto spares
 ------------------------
@@ -1794,7 +1826,7 @@ and every target of the block holds for it except the core clock.
 Its sources are the metal-only revision's patched copy with
 ``grade/slope_t1_1050.patch`` on top (``make grade-src``). The patch sets
 ``clk`` to 0.952 ns and names the grade's flow settings and constraints in
-the design description, and changes one RTL file (section 11.4). The bench
+the design description and changes no RTL file (section 11.4). The bench
 is the metal-only revision's, unchanged: the locked top testbench with the
 two locked bench patches, all twelve runs, and the fence testbench as the
 extra bench. The grade's constraints, outline, pins, flow settings and
@@ -1903,43 +1935,26 @@ The key paths of the routed grade (``make grade-classes``, run g2):
    hold, FF, other gate enable        u_queue_mr.write_sel[0] -> clockgate$_717          +47.9 ps
    hold, FF, out_ready gate enable    u_segment_writer.ready_q[0] -> clockgate$_581      +52.4 ps
 
-11.4 RTL change and port behaviour
-----------------------------------
+11.4 RTL and port behaviour
+---------------------------
 
-The grade has one RTL change of its own, in ``apb_regs.sv``, called for by
-the locked bench and not by a timing path. At 0.952 ns the metal-only
-revision's RTL failed run ``slice_events``: "coef_ready rose before the
-configuration could be reloaded", in the first cycles after a long core
-reset. During that reset the APB side saw the core's loaded level low and
-started one transfer after another; the core took none while in reset,
-but a transfer that reached it in its first cycles after the release
-loaded it at once, before it had asked for a configuration, where
-interface section 4 has the core request the reload after its release.
-At 900 MHz the two clocks stand almost in the ratio 9 : 1, and no run of
-the bench met that timing; at 0.952 ns the ratio is 10.5 : 1.
-
-The change: a register ``core_up_q`` in the core is 0 in reset and 1 from
-the first edge after it, and reaches ``pclk`` through its own
-``sync_2ff``. The APB side asks for a reload only while that level is 1
-(``reload_needed = ~loaded_sync & core_up_sync & ~transfer_busy &
-~pending_q``). After a core reset, the first transfer therefore starts at
-least three ``pclk`` edges after the release, and ``coef_ready`` rises
-after it has arrived. A transfer started for a CTRL write is unchanged,
-and an APB reset alone still sends its value after its release. All twelve
-runs of the bench and the nine of the fence testbench pass on the changed
-RTL at 0.952 ns and at 1.111 ns.
+The grade has no RTL change of its own: its sources are the metal-only
+revision's, with the reload after a core reset of section 5.2 and the cut
+in a fenced lane of section 10.2. The locked bench's run ``slice_events``
+at 0.952 ns calls for that reload. Without it, a transfer started during a
+long core reset reaches the core in its first cycles after the release and
+loads it before it has asked, and the run fails with "coef_ready rose
+before the configuration could be reloaded". At 900 MHz the two clocks
+stand almost in the ratio 9 : 1, and no run of the bench meets that timing.
+At 0.952 ns the ratio is 10.5 : 1. ``make test-grade-reload`` shows the run
+passing on the grade's RTL and failing on a copy without the mend.
 
 Nothing else changes at the ports, and the interface specification holds
 for the grade unchanged, section 1.2 included: ``strm_ready`` stays
 combinational, and a word transfers on the edge where ``strm_valid`` and
 ``strm_ready`` are both high. Registering ``strm_ready`` ahead of the
 packer would send a word twice and lose the next one when ready falls
-(design review, G1); the path met without it (+33.2 ps into the packer's
-count, +39.4 ps into its gate). Every coder keeps one decision a cycle.
-
-The released revisions keep the earlier behaviour: their RTL and layouts
-are not changed, and their bench passes at 900 MHz. It is listed as a
-weakness of releases 1.0 to 1.2.1.
+(design review, G1). Every coder keeps one decision a cycle.
 
 11.5 Drop-in floorplan
 ----------------------

@@ -110,6 +110,128 @@ def build(patch):
             net = patch.new_net(f"{name}_{lane}")
             patch.connect(flops[lane], "QN", net)
             nets.append(net)
+    # ------------------------------------------------------------------------
+    # Loader: a header that cuts a block in a fenced lane
+    # ------------------------------------------------------------------------
+    # fence_hit is in_block_q with the claimed lane fenced. It closes ENABLE
+    # for the loader (every functional load of cfg_enable moves to
+    # loader_enable), and with a header beat (fence_cut) it ends the block,
+    # reports it done to its lane with no word and counts a sync error.
+    # fence_hit feeds the loader's take and ready logic through loader_enable
+    # and starts at the shadow bank, whose clock comes late through two
+    # buffers, so its gates take the bank's island before any other part of
+    # the fix and the lane registers' wires carry the distance.
+    def true_value(label, name, near):
+        """A net that carries register name, or its QN through a spare inverter."""
+        same, inverse = simulation.find(state(name))
+        if any(simulation.drivers.get(net) for net in same):
+            return patch.anchor(label, state(name), near)
+        gate = patch.take("inv", near, f"{label} true output")
+        net = patch.new_net(label.replace("[", "_").replace("]", "").replace(".", "_"))
+        patch.connect(gate, "A", pin_net(register(name), "QN"))
+        patch.connect(gate, "Y", net)
+        return net
+
+    in_block = register("u_loader.in_block_q")
+    lane_regs = [register(f"u_loader.lane_q[{lane}]") for lane in range(LANES)]
+    done_regs = [register(f"u_loader.load_done_q[{lane}]") for lane in range(LANES)]
+
+    terms = []
+    for lane in (2, 3):
+        gate = patch.take("nor2", shadow_island, f"lane_q[{lane}] fenced")
+        net = patch.new_net(f"fence_term_{lane}")
+        patch.connect(gate, "A", pin_net(lane_regs[lane], "QN"))
+        patch.connect(gate, "B", shadow_not[lane])
+        patch.connect(gate, "Y", net)
+        terms.append(net)
+    gate = patch.take("or2", shadow_island, "lanes 2 and 3 fenced")
+    upper = patch.new_net("fence_upper")
+    patch.connect(gate, "A", terms[0])
+    patch.connect(gate, "B", terms[1])
+    patch.connect(gate, "Y", upper)
+
+    fence_true = []
+    for lane in (0, 1):
+        gate = patch.take("inv", shadow_island, f"fence_shadow_q[{lane}] true output")
+        net = patch.new_net(f"fence_shadow_q_{lane}")
+        patch.connect(gate, "A", shadow_not[lane])
+        patch.connect(gate, "Y", net)
+        fence_true.append(net)
+    gate = patch.take("ao22", shadow_island, "lanes 0 and 1 fenced")
+    lower = patch.new_net("fence_lower")
+    patch.connect(gate, "A1", true_value("lane_q[0]", "u_loader.lane_q[0]", shadow_island))
+    patch.connect(gate, "A2", fence_true[0])
+    patch.connect(gate, "B1", true_value("lane_q[1]", "u_loader.lane_q[1]", shadow_island))
+    patch.connect(gate, "B2", fence_true[1])
+    patch.connect(gate, "Y", lower)
+
+    block_true = true_value("in_block_q", "u_loader.in_block_q", shadow_island)
+    gate = patch.take("and2", shadow_island, "in block, lane 2 or 3 fenced")
+    upper_hit = patch.new_net("fence_hit_upper")
+    patch.connect(gate, "A", block_true)
+    patch.connect(gate, "B", upper)
+    patch.connect(gate, "Y", upper_hit)
+    gate = patch.take("ao21", shadow_island, "fence_hit")
+    hit = patch.new_net("fence_hit")
+    patch.connect(gate, "A1", block_true)
+    patch.connect(gate, "A2", lower)
+    patch.connect(gate, "B", upper_hit)
+    patch.connect(gate, "Y", hit)
+
+    # fence_cut and its inverse
+    head_valid = register("u_loader.head_valid_q")
+    header_value = state("u_loader.head_valid_q") & state("u_loader.head_sob_q")
+    same, inverse = simulation.find(header_value)
+    if any(simulation.drivers.get(net) for net in same):
+        header = patch.anchor("header_beat", header_value, patch.where(head_valid))
+    else:
+        gate = patch.take("nor2", patch.where(head_valid), "header_beat")
+        header = patch.new_net("header_beat")
+        patch.connect(gate, "A", pin_net(head_valid, "QN"))
+        patch.connect(gate, "B", pin_net(register("u_loader.head_sob_q"), "QN"))
+        patch.connect(gate, "Y", header)
+    gate = patch.take("and2", shadow_island, "fence_cut")
+    cut = patch.new_net("fence_cut")
+    patch.connect(gate, "A", header)
+    patch.connect(gate, "B", hit)
+    patch.connect(gate, "Y", cut)
+    gate = patch.take("nand2", shadow_island, "fence_cut, inverted")
+    cut_not = patch.new_net("fence_cut_n")
+    patch.connect(gate, "A", header)
+    patch.connect(gate, "B", hit)
+    patch.connect(gate, "Y", cut_not)
+
+    # loader_enable, low-active like the shadow register's QN
+    enable_reg = register("u_regs.shadow_q[0]")
+    enable_not = pin_net(enable_reg, "QN")
+    enable_loads = [patch.where(inst) for inst, pin in simulation.loads.get(enable_not, []) if pin != "SI"]
+    gate = patch.take("or2", patch.centre(enable_loads), "loader_enable")
+    loader_enable_not = patch.new_net("loader_enable_n")
+    patch.connect(gate, "A", enable_not)
+    patch.connect(gate, "B", hit)
+    patch.connect(gate, "Y", loader_enable_not)
+
+    def move_loads(net):
+        """Every load of net but the scan path moves to loader_enable_n."""
+        scan = patch.scan_load(net)
+        for inst, pin in list(simulation.loads.get(net, [])):
+            if scan is not None and (inst, pin) == scan:
+                if pin != "SI":
+                    move_loads(instances[inst][1]["Y"])
+                continue
+            patch.connect(inst, pin, loader_enable_not)
+
+    move_loads(enable_not)
+
+    # in_block_q falls on the cut
+    old = pin_net(in_block, "D")
+    gate, (first, second) = patch.take_and(patch.where(in_block), "in_block_q cut")
+    net = patch.new_net("in_block_d")
+    patch.connect(gate, first, old)
+    patch.connect(gate, second, cut_not)
+    patch.connect(gate, "Y", net)
+    patch.connect(in_block, "D", net)
+
     ctrl_true = []
     hold_true = []
     for lane in range(LANES):
@@ -210,114 +332,9 @@ def build(patch):
         patch.connect(gate, "Y", net)
         patch.connect(data, "D", net)
 
-    def true_value(label, name, near):
-        """A net that carries register name, or its QN through a spare inverter."""
-        same, inverse = simulation.find(state(name))
-        if any(simulation.drivers.get(net) for net in same):
-            return patch.anchor(label, state(name), near)
-        gate = patch.take("inv", near, f"{label} true output")
-        net = patch.new_net(label.replace("[", "_").replace("]", "").replace(".", "_"))
-        patch.connect(gate, "A", pin_net(register(name), "QN"))
-        patch.connect(gate, "Y", net)
-        return net
-
     # ------------------------------------------------------------------------
-    # Loader: a header that cuts a block in a fenced lane
+    # Loader: a header that cuts a block in a fenced lane (continued)
     # ------------------------------------------------------------------------
-    # fence_hit is in_block_q with the claimed lane fenced. It closes ENABLE
-    # for the loader (every functional load of cfg_enable moves to
-    # loader_enable), and with a header beat (fence_cut) it ends the block,
-    # reports it done to its lane with no word and counts a sync error.
-    in_block = register("u_loader.in_block_q")
-    lane_regs = [register(f"u_loader.lane_q[{lane}]") for lane in range(LANES)]
-    done_regs = [register(f"u_loader.load_done_q[{lane}]") for lane in range(LANES)]
-
-    # The loader's registers spread over the middle band. The fence test
-    # sits by the shadow bank, where the lane and fence bits meet, and the
-    # cut is made there too, so that the chain crosses few islands.
-    fence_true = []
-    for lane in range(LANES):
-        gate = patch.take("inv", shadow_island, f"fence_shadow_q[{lane}] true output")
-        net = patch.new_net(f"fence_shadow_q_{lane}")
-        patch.connect(gate, "A", shadow_not[lane])
-        patch.connect(gate, "Y", net)
-        fence_true.append(net)
-    lane_true = [true_value(f"lane_q[{lane}]", f"u_loader.lane_q[{lane}]", shadow_island) for lane in range(LANES)]
-    pairs = []
-    for first in (0, 2):
-        gate = patch.take("ao22", shadow_island, f"lanes {first} and {first + 1} fenced")
-        net = patch.new_net(f"fence_pair_{first}")
-        patch.connect(gate, "A1", lane_true[first])
-        patch.connect(gate, "A2", fence_true[first])
-        patch.connect(gate, "B1", lane_true[first + 1])
-        patch.connect(gate, "B2", fence_true[first + 1])
-        patch.connect(gate, "Y", net)
-        pairs.append(net)
-    gate = patch.take("or2", shadow_island, "claimed lane fenced")
-    fenced = patch.new_net("fence_lane")
-    patch.connect(gate, "A", pairs[0])
-    patch.connect(gate, "B", pairs[1])
-    patch.connect(gate, "Y", fenced)
-    block_true = true_value("in_block_q", "u_loader.in_block_q", shadow_island)
-    gate, (first, second) = patch.take_and(shadow_island, "fence_hit")
-    hit = patch.new_net("fence_hit")
-    patch.connect(gate, first, fenced)
-    patch.connect(gate, second, block_true)
-    patch.connect(gate, "Y", hit)
-
-    # loader_enable, low-active like the shadow register's QN
-    enable_reg = register("u_regs.shadow_q[0]")
-    enable_not = pin_net(enable_reg, "QN")
-    gate = patch.take("or2", patch.where(enable_reg), "loader_enable")
-    loader_enable_not = patch.new_net("loader_enable_n")
-    patch.connect(gate, "A", enable_not)
-    patch.connect(gate, "B", hit)
-    patch.connect(gate, "Y", loader_enable_not)
-
-    def move_loads(net):
-        """Every load of net but the scan path moves to loader_enable_n."""
-        scan = patch.scan_load(net)
-        for inst, pin in list(simulation.loads.get(net, [])):
-            if scan is not None and (inst, pin) == scan:
-                if pin != "SI":
-                    move_loads(instances[inst][1]["Y"])
-                continue
-            patch.connect(inst, pin, loader_enable_not)
-
-    move_loads(enable_not)
-
-    # fence_cut, and its inverse by in_block_q
-    head_valid = register("u_loader.head_valid_q")
-    header_value = state("u_loader.head_valid_q") & state("u_loader.head_sob_q")
-    same, inverse = simulation.find(header_value)
-    if any(simulation.drivers.get(net) for net in same):
-        header = patch.anchor("header_beat", header_value, patch.where(head_valid))
-    else:
-        gate = patch.take("nor2", patch.where(head_valid), "header_beat")
-        header = patch.new_net("header_beat")
-        patch.connect(gate, "A", pin_net(head_valid, "QN"))
-        patch.connect(gate, "B", pin_net(register("u_loader.head_sob_q"), "QN"))
-        patch.connect(gate, "Y", header)
-    gate, (first, second) = patch.take_and(shadow_island, "fence_cut")
-    cut = patch.new_net("fence_cut")
-    patch.connect(gate, first, header)
-    patch.connect(gate, second, hit)
-    patch.connect(gate, "Y", cut)
-    gate = patch.take("nand2", patch.where(in_block), "fence_cut, inverted")
-    cut_not = patch.new_net("fence_cut_n")
-    patch.connect(gate, "A", header)
-    patch.connect(gate, "B", hit)
-    patch.connect(gate, "Y", cut_not)
-
-    # in_block_q falls on the cut
-    old = pin_net(in_block, "D")
-    gate, (first, second) = patch.take_and(patch.where(in_block), "in_block_q cut")
-    net = patch.new_net("in_block_d")
-    patch.connect(gate, first, old)
-    patch.connect(gate, second, cut_not)
-    patch.connect(gate, "Y", net)
-    patch.connect(in_block, "D", net)
-
     # load_done_q[lane] on the cut, and one sync error
     for lane in range(LANES):
         done = done_regs[lane]
@@ -377,6 +394,18 @@ def build(patch):
     # ------------------------------------------------------------------------
     for flops, analog in ((ctrl_flops, ctrl_0), (hold_flops, hold_0), (shadow_flops, shadow_0)):
         patch.stitch(analog, flops)
+
+    # The chain leaves the shadow bank through a spare buffer beside it: the
+    # last flip-flop's QN also starts fence_hit, and the wire back to the
+    # chain slowed that edge (182 ps, 282 ps of slew at SS in the flow's
+    # report) without it.
+    last = shadow_flops[-1]
+    chain_load = patch.scan_load(pin_net(shadow_0, "QN"))
+    gate = patch.take("buf", patch.where(last), "shadow bank scan output")
+    chain_out = patch.new_net("fence_shadow_scan_out")
+    patch.connect(gate, "A", patch.pin_nets[(last, "QN")])
+    patch.connect(gate, "Y", chain_out)
+    patch.connect(chain_load[0], chain_load[1], chain_out)
 
     # The shadow bank is clocked through two buffers, later than the shadow
     # register that feeds its first scan input, so that input takes the two

@@ -129,8 +129,8 @@ reason = "request and acknowledge toggles, the loaded and out-of-reset levels, l
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.hold_q", "u_regs.hold_valid_q", "spare_24_sdfh_0", "spare_24_sdfh_1", "spare_22_sdfh_3", "spare_24_sdfh_2"]
-reason = "the configuration word and its valid bit are held from the request toggle until the acknowledge returns, and the shadow loads on the synchronized toggle; the spare flip-flops of islands 22 and 24 hold LANE_FENCE (fence_hold_q) (specification, section 10)"
+from   = ["u_regs.hold_q", "u_regs.hold_valid_q", "spare_15_sdfh_0", "spare_15_sdfh_1", "spare_15_sdfh_2", "spare_15_sdfh_3"]
+reason = "the configuration word and its valid bit are held from the request toggle until the acknowledge returns, and the shadow loads on the synchronized toggle; the spare flip-flops of island 15 hold LANE_FENCE (fence_hold_q) (specification, section 10)"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
