@@ -323,7 +323,10 @@ steps:
 2. Wait until STATUS reads CFG_BUSY at 0. From then on, no header accepted
    at the port goes to the fenced lane.
 3. Wait until the lane's LANE_BUSY bit reads 0. The blocks that it held
-   have then been coded and their records sent.
+   have then been coded, and their words and records have entered the
+   output buffer, which sends them as the stream takes them. The read of
+   step 2 can be the first read of this step. A block that was loading
+   into the lane when a header cut it is dropped, and its buffer is freed.
 
 A lane rejoins the round robin at the next header once its bit is written
 back to 0 and the transfer has arrived. With every lane fenced, the block

@@ -73,10 +73,13 @@ the coefficient of row ``4s + j``, in sign-magnitude form (bit 15 is the
 sign).
 
 The loader holds ``coef_ready`` low while no lane has a free coefficient
-buffer, while CTRL.ENABLE is 0 at a header beat, and after a core reset until
-the configuration has been reloaded (section 3). A header beat arriving where
-a coefficient beat is expected ends the partial block, which is dropped
-without output, and starts a new block; SYNC_ERRORS counts it. A beat with
+buffer, while CTRL.ENABLE is 0 and a header is due, and after a core reset
+until the configuration has been reloaded (section 3). A header beat
+arriving where a coefficient beat is expected ends the partial block, which
+is dropped without output, and starts a new block; SYNC_ERRORS counts it. A
+header that cuts a partial block is accepted while ENABLE is 0 and waits in
+the input buffer. A header in that buffer is taken only while ENABLE is 1 in
+the core. A beat with
 ``coef_sob`` low arriving where a header is expected is accepted and
 discarded, and SYNC_ERRORS counts it. After a core reset the loader expects a
 header, so a sender that resumes in mid-block loses the rest of that block and
@@ -138,7 +141,8 @@ reserved        63:14    0
 The registers are 32 bits wide, on word addresses, in the ``pclk`` domain.
 Every access completes with one wait state at most: ``pready`` is high in the
 access phase. ``pslverr`` is raised for an address outside the map and for a
-write to a read-only register; such a write changes nothing. ``pstrb`` masks
+write to a read-only register; such a write changes nothing. An address with
+``paddr[1:0]`` not 0 is outside the map. ``pstrb`` masks
 writes by byte; ``pprot`` is ignored.
 
 =======  ===========  ====  =============  ===================================
@@ -154,10 +158,12 @@ Offset   Name         Type  Reset          Fields
                                            read 0
 0x008    STATUS       RO                   [0] CFG_BUSY, [1] CFG_LOADED,
                                            [12:8] LANE_BUSY
-0x00C    BLOCKS_IN    RO    0              headers accepted, modulo 2^16
-0x010    BLOCKS_OUT   RO    0              block records sent, modulo 2^16
-0x014    SYNC_ERRORS  RO    0              beats dropped by the loader,
+0x00C    BLOCKS_IN    RO    0              headers taken by the loader,
                                            modulo 2^16
+0x010    BLOCKS_OUT   RO    0              block records sent, modulo 2^16
+0x014    SYNC_ERRORS  RO    0              stray beats and headers that
+                                           cut a partial block, one count
+                                           each, modulo 2^16
 0x018    LANES        RO    NUM_LANES      number of coding lanes
 =======  ===========  ====  =============  ===================================
 
@@ -177,11 +183,16 @@ CTRL bits (section 3). In the other revisions these bits are reserved:
 writes are ignored and they read 0. Software that writes CTRL with its
 reserved bits at 0 keeps every lane in service in every revision.
 
-The loader offers a fenced lane no new block: at each header it takes the
-first lane, from the one after the lane it claimed last, that is both free
-and not fenced. A block already claimed by a fenced lane, being loaded into
+The loader offers a fenced lane no new block: the round robin (below)
+passes over it. A block already claimed by a fenced lane, being loaded into
 it or being coded in it completes there, and its records are sent as
-before. A lane whose bit returns to 0 rejoins the round robin at the next
+before. A header that cuts a partial block in a fenced lane does not
+restart it there. The partial block is dropped as soon as that header
+reaches the loader, its buffer is freed and SYNC_ERRORS counts it, and the
+header is then taken as a new block by the round robin. While a block is
+loading into a fenced lane, the loader treats ENABLE as 0, so ``coef_ready``
+can fall for a cycle or two at that block's end, when the next header is
+due. A lane whose bit returns to 0 rejoins the round robin at the next
 header. LANE_BUSY shows a fenced lane's state as for any other lane, so
 software sees when a fenced lane has drained.
 
@@ -192,18 +203,35 @@ lost. Once a lane is unfenced and free, the waiting header is taken and
 the stream goes on. A fence takes effect for the headers that the loader
 takes after the transfer has arrived, as for BYPASS: a header accepted at
 the port after a read of STATUS has returned CFG_BUSY at 0 with the new
-value never goes to a lane fenced by it.
+value never goes to a lane fenced by it. A block in the window of section 3
+can take its lane under one value and BYPASS and SLICE_CAUSAL under the
+other.
 
 With one lane fenced, three lanes carry the stream; the throughput with
 each single lane fenced is measured by the fence bench and given in the
 README.
 
+The loader hands blocks to the lanes in round robin. At each new block it
+takes the first free lane, from the one after the lane it claimed last (in
+the metal-only revision and the grade, the first that is free and not
+fenced). A lane is free while either of its two coefficient buffers is
+free. After a core reset the round robin starts at lane 0. A header that
+cuts a partial block is loaded into the cut block's lane and buffer, and
+the round robin does not move (specification, section 3.3). In the
+metal-only revision and the grade this holds only while that lane is not
+fenced, as described above.
+
 CTRL takes effect in the core through a transfer (section 3). CFG_BUSY is 1
-while a transfer is in flight. CFG_LOADED is 1 once the core holds a
+while a transfer is due or in flight. CFG_LOADED is 1 once the core holds a
 configuration. LANE_BUSY bit ``i`` is 1 while lane ``i`` holds a block. The
 counters and status bits cross into ``pclk`` through synchronizers, so they
-lag the core by up to four ``pclk`` cycles; the counters are Gray-coded across
-the crossing and never read a value that they did not hold.
+lag the core by up to four ``pclk`` cycles. The counters are Gray-coded
+across the crossing and never read a value that they did not hold, except in
+the four ``pclk`` cycles after a core reset takes effect, when a counter read
+can return any value. A header is counted in BLOCKS_IN when the loader takes
+it from its input buffer (section 3). A header that cuts a block is counted
+in SYNC_ERRORS at the same time, or, in the metal-only revision and the
+grade where the cut block's lane is fenced, when it reaches the loader.
 
 3. Configuration transfer
 =========================
@@ -229,8 +257,9 @@ SLICE_CAUSAL).
 
 Each domain has its own reset. Both ``rst_n`` and ``presetn`` are
 synchronized to their clock, for assertion and for release, so a reset takes
-effect on a clock edge and needs the clock running. A reset must be held low
-for at least 4 cycles of its clock.
+effect on a clock edge and needs the clock running. ``presetn`` must be held
+low for at least 4 ``pclk`` cycles, and ``rst_n`` for at least four ``pclk``
+periods and four ``clk`` cycles (45 ns at the rated clocks).
 
 The port registers are cleared one cycle before the logic behind them enters
 reset. On the edge at which ``rst_n`` is seen low through its synchronizer,
@@ -242,11 +271,21 @@ A core reset alone drops every block in the lanes and in the output buffer,
 clears the shadow configuration and the core counters, and leaves the APB
 registers as they are. After its release the core requests a reload of the
 configuration and holds ``coef_ready`` low until the transfer has arrived,
-then expects a header beat.
+then expects a header beat. The APB side starts a transfer only while it
+sees the core out of reset, so the core takes its configuration only from a
+transfer started after its release, whatever started it: the reload, a CTRL
+write or the release of an APB reset. A CTRL write while the core is in
+reset is held, with CFG_BUSY at 1, and sent once the core is out of reset.
+The minimum length of ``rst_n`` above lets the APB side see every core
+reset, so that each transfer started before the release arrives within the
+reset and is dropped.
 
 An APB reset alone returns CTRL to its reset value, LANE_FENCE included, and
-sends that value to the core by a transfer after the release. Blocks in flight keep the configuration
-they were sampled with. While ``presetn`` is low, ``pready`` is low.
+sends that value to the core by a transfer after the release. CFG_BUSY reads
+1 from the release until that transfer has arrived. Until then the core
+keeps the configuration that it holds, and blocks in flight keep the
+configuration they were sampled with. While ``presetn`` is low, ``pready`` is
+low.
 
 In test mode (``test_mode`` high) both synchronizers are bypassed and the
 reset inputs act directly, so that scan can control them.
