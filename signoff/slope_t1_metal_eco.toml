@@ -58,8 +58,12 @@ min    = 0.3334
 top      = "lane_fence_tb"
 files    = ["tests/fence/lane_fence_tb.sv"]
 plusargs = ["+test=registers", "+test=single", "+test=loading", "+test=coding", "+test=two_lanes",
-            "+test=all_fenced", "+test=core_reset", "+test=apb_reset", "+test=transfer",
-            "+test=cut_fenced", "+test=cut_all_fenced"]
+            "+test=all_fenced", "+test=core_reset", "+test=apb_reset", "+test=transfer"]
+
+[[extra_bench]]
+top      = "fence_cut_tb"
+files    = ["tests/fence/fence_cut_tb.sv"]
+plusargs = ["+test=cut_fenced", "+test=cut_all_fenced"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]
