@@ -57,7 +57,8 @@ test-reset-reload: eco-src metal-src grade-src
 # ----------------------------------------------------------------------------
 # Headers that cut a block in a fenced lane
 # ----------------------------------------------------------------------------
-# Runs of the fence testbench (FENCE_BENCH), for the levels with LANE_FENCE
+# Runs of the cut bench, for the levels with LANE_FENCE
+FENCE_CUT_BENCH  := tests/fence/fence_cut_tb.sv
 FENCE_CUT_RUNS   := cut_fenced cut_all_fenced
 FENCE_CUT_DIR     = build/fence_cut
 FENCE_CUT_LEVELS := metal grade
@@ -70,14 +71,14 @@ fence_json_grade = $(GRADE_SRC)/design.json
 test-fence-cut: metal-src grade-src
 	rm -rf $(FENCE_CUT_DIR) && mkdir -p $(FENCE_CUT_DIR)
 	$(foreach level,$(FENCE_CUT_LEVELS),\
-	  $(call BENCH_BUILD,lane_fence_tb,$(FENCE_CUT_DIR)/$(level)_sim,\
-	    $(call design_files,$(fence_json_$(level))) $(FENCE_MODELS) $(FENCE_BENCH)) \
+	  $(call BENCH_BUILD,fence_cut_tb,$(FENCE_CUT_DIR)/$(level)_sim,\
+	    $(call design_files,$(fence_json_$(level))) $(FENCE_MODELS) $(FENCE_CUT_BENCH)) \
 	    > $(FENCE_CUT_DIR)/$(level)_build.log 2>&1 || { tail -5 $(FENCE_CUT_DIR)/$(level)_build.log; exit 1; };)
 	@failed=0; \
 	 $(foreach level,$(FENCE_CUT_LEVELS),\
 	 for run in $(FENCE_CUT_RUNS); do \
 	   log=$(FENCE_CUT_DIR)/$(level)_$$run.log; \
-	   $(FENCE_CUT_DIR)/$(level)_sim/Vlane_fence_tb +test=$$run \
+	   $(FENCE_CUT_DIR)/$(level)_sim/Vfence_cut_tb +test=$$run \
 	     +period_ns=$(call clk_period,$(fence_json_$(level))) > $$log 2>&1; \
 	   $(call BENCH_VERDICT,$$log,fence $(level) $$run); \
 	 done;) \
@@ -86,14 +87,14 @@ test-fence-cut: metal-src grade-src
 	mkdir -p $(FENCE_CUT_DIR)/uncut
 	cp -r $(METAL_SRC)/rtl $(FENCE_CUT_DIR)/uncut/
 	patch -d $(FENCE_CUT_DIR)/uncut -p1 --batch --forward --fuzz=0 -i $(abspath $(FENCE_CUT_BAD))
-	$(call BENCH_BUILD,lane_fence_tb,$(FENCE_CUT_DIR)/uncut_sim,\
+	$(call BENCH_BUILD,fence_cut_tb,$(FENCE_CUT_DIR)/uncut_sim,\
 	  $(subst $(METAL_SRC)/,$(FENCE_CUT_DIR)/uncut/,$(call design_files,$(METAL_SRC)/design.json)) \
-	  $(FENCE_MODELS) $(FENCE_BENCH)) > $(FENCE_CUT_DIR)/uncut_build.log 2>&1
+	  $(FENCE_MODELS) $(FENCE_CUT_BENCH)) > $(FENCE_CUT_DIR)/uncut_build.log 2>&1
 	@failed=0; \
 	 for run in $(FENCE_CUT_RUNS); do \
 	   log=$(FENCE_CUT_DIR)/uncut_$$run.log; \
-	   $(FENCE_CUT_DIR)/uncut_sim/Vlane_fence_tb +test=$$run +period_ns=1.111 > $$log 2>&1; \
+	   $(FENCE_CUT_DIR)/uncut_sim/Vfence_cut_tb +test=$$run +period_ns=1.111 > $$log 2>&1; \
 	   $(call BENCH_VERDICT,$$log,fence uncut metal $$run); \
 	 done; \
-	 test $$failed -eq $(words $(FENCE_CUT_RUNS)) || { echo "fence bench: $$failed of $(words $(FENCE_CUT_RUNS)) cut runs failed without the mend"; exit 1; }
+	 test $$failed -eq $(words $(FENCE_CUT_RUNS)) || { echo "cut bench: $$failed of $(words $(FENCE_CUT_RUNS)) cut runs failed without the mend"; exit 1; }
 	@echo "headers that cut a fenced lane: every run fails on the metal-only revision without the mend"
