@@ -28,7 +28,8 @@ def main():
             continue
         match = CONNECT.match(line)
         if match:
-            connections.setdefault(match.group(1), []).append(f"{match.group(2)}={match.group(3)}")
+            # A pin connected twice keeps its last net, in its first place
+            connections.setdefault(match.group(1), {})[match.group(2)] = match.group(3)
     if not order:
         sys.exit(f"metal_spares_table.py: no spare in {sys.argv[1]}")
 
@@ -38,7 +39,7 @@ def main():
         pins = connections.get(name)
         if not pins:
             sys.exit(f"metal_spares_table.py: {name} has no connection")
-        rows.append((f"``{name}``", role, f"{x:.1f}, {y:.1f}", ", ".join(pins)))
+        rows.append((f"``{name}``", role, f"{x:.1f}, {y:.1f}", ", ".join(f"{pin}={net}" for pin, net in pins.items())))
     widths = [max(len(row[i]) for row in rows + [("Spare", "Role", "Place (um)", "Connections")])
               for i in range(3)]
     rule = "  ".join("=" * w for w in widths) + "  " + "=" * 60
@@ -61,7 +62,7 @@ def main():
 
     # Pins of base cells that the fix moved to a new net
     base = [(f"``{inst}/{pin}``", net) for inst, pins in connections.items() if inst not in spares
-            for pin, net in (item.split("=", 1) for item in pins)]
+            for pin, net in pins.items()]
     if base:
         width = max(len(row[0]) for row in base + [("Base pin", "")])
         net_width = max(len(row[1]) for row in base + [("", "New net")])
