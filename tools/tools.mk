@@ -34,15 +34,22 @@ FLOW_CONFIG ?= flow/config.mk
 
 # The tree builder takes the latencies that pre_cts.tcl sets on the memory
 # clock pins as skew to build (-latency_as_skew), and then removes them.
-# The flow takes the netlist as given. Its own synthesis targets are marked
-# old (-o) so that a later call does not rebuild the stages before it.
+# The block's leaf clusters hold at most 20 sinks. The default of up to 64
+# gave the mended netlist 1,747 tree buffers and 2,182 hold buffers, mostly
+# on scan inputs between neighbours of a chain, and 62,755 placed cells
+# against the goal of 62,500; with 20, 1,719 and 1,740 (62,302 cells). The
+# grade keeps the default (grade.mk). The flow takes the netlist as given.
+# Its own synthesis targets are marked old (-o) so that a later call does not
+# rebuild the stages before it.
+TREE_ARGS ?= -latency_as_skew -sink_clustering_size 20
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
          WORK_HOME=$(abspath $(FLOW_BUILD)) \
          OPENROAD_EXE=$(LAYPNR) \
          SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
          DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-         CTS_ARGS="-latency_as_skew" \
+         CTS_ARGS="$(TREE_ARGS)" \
          -o $(abspath $(RESULTS))/1_2_yosys.v \
          -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
