@@ -22,10 +22,11 @@ GRADE_SCRIPTS  := flow/config.mk $(wildcard flow/*.tcl) grade/config.mk $(wildca
                   scripts/path_classes.tcl
 
 # A make of its own builds each step of the grade with the block's rules,
-# on the grade's sources, constraints, settings and folders.
+# on the grade's sources, constraints, settings and folders. The grade's
+# tree keeps the tree builder's default leaf clusters.
 GRADE_RUN = FLOW_BUILD=$(GRADE_FLOW) SYNTH_DIR=$(GRADE_SYNTH_DIR) DESIGN_JSON=$(GRADE_SRC)/design.json \
             FUNC_SDC=$(GRADE_SDC) FLOW_CONFIG=grade/config.mk FLOW_SCRIPTS="$(GRADE_SCRIPTS)" \
-            SDC_FILE=$(abspath $(GRADE_SDC))
+            SDC_FILE=$(abspath $(GRADE_SDC)) TREE_ARGS=-latency_as_skew
 
 # ----------------------------------------------------------------------------
 # Sources
