@@ -48,12 +48,12 @@ $(GRADE_SRC)/design.json: $(METAL_SRC)/design.json $(GRADE_PATCH)
 # ----------------------------------------------------------------------------
 # Pins of the slot
 # ----------------------------------------------------------------------------
-# grade/base_pins.tcl is generated from the routed base revision's DEF and
-# committed, so that the grade's layout does not wait for the base's.
-.PHONY: grade-pins
-grade-pins: final
-	python3 scripts/pin_placement.py $(RESULTS)/6_final.def grade/base_pins.tcl \
-	  --source "the routed base revision (make grade-pins)"
+# flow/base_pins.tcl was generated from the routed base revision of run r6
+# and is committed: every later layout and the grade keep those places.
+.PHONY: base-pins
+base-pins: final
+	python3 scripts/pin_placement.py $(RESULTS)/6_final.def flow/base_pins.tcl \
+	  --source "the routed base revision of run r6 (make base-pins)"
 
 # ----------------------------------------------------------------------------
 # Synthesis and layout
