@@ -32,7 +32,8 @@ def read_netlist(text):
 # ----------------------------------------------------------------------------
 # Walks back from scan_out[i] to scan_in[i] and returns the scan flip-flops
 # from the output end. They only have QN, so every one inverts, while the
-# lockup latch and buffers do not.
+# lockup latch and buffers do not. Inverters, the clock inverters that repair
+# can put on a scan net among them, each invert.
 def trace(chain, cells, drivers):
     net    = f"scan_out[{chain}]"
     flops  = []
@@ -52,7 +53,7 @@ def trace(chain, cells, drivers):
             net = pins["D"]
         elif cell.startswith(("BUF", "HB")):
             net = pins["A"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             invert ^= 1
             net = pins["A"]
         else:
