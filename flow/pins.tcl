@@ -33,10 +33,3 @@ set_io_pin_constraint -region top:* -pin_names [get_ports {
   clk rst_n pclk presetn paddr* psel penable pwrite pwdata* pstrb* pprot* pready prdata* pslverr
   scan_en test_mode scan_in* scan_out*
 }]
-
-# ----------------------------------------------------------------------------
-# Places
-# ----------------------------------------------------------------------------
-# Every signal pin stays where release 1.3 put it, so that each later
-# layout and the grade are drop-in replacements for it.
-source [file join [file dirname [info script]] base_pins.tcl]

@@ -22,11 +22,10 @@ GRADE_SCRIPTS  := flow/config.mk $(wildcard flow/*.tcl) grade/config.mk $(wildca
                   scripts/path_classes.tcl
 
 # A make of its own builds each step of the grade with the block's rules,
-# on the grade's sources, constraints, settings and folders. The grade's
-# tree keeps the tree builder's default leaf clusters.
+# on the grade's sources, constraints, settings and folders.
 GRADE_RUN = FLOW_BUILD=$(GRADE_FLOW) SYNTH_DIR=$(GRADE_SYNTH_DIR) DESIGN_JSON=$(GRADE_SRC)/design.json \
             FUNC_SDC=$(GRADE_SDC) FLOW_CONFIG=grade/config.mk FLOW_SCRIPTS="$(GRADE_SCRIPTS)" \
-            SDC_FILE=$(abspath $(GRADE_SDC)) TREE_ARGS=-latency_as_skew
+            SDC_FILE=$(abspath $(GRADE_SDC))
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -48,12 +47,12 @@ $(GRADE_SRC)/design.json: $(METAL_SRC)/design.json $(GRADE_PATCH)
 # ----------------------------------------------------------------------------
 # Pins of the slot
 # ----------------------------------------------------------------------------
-# flow/base_pins.tcl was generated from the routed base revision of run r6
-# and is committed: every later layout and the grade keep those places.
-.PHONY: base-pins
-base-pins: final
-	python3 scripts/pin_placement.py $(RESULTS)/6_final.def flow/base_pins.tcl \
-	  --source "the routed base revision of run r6 (make base-pins)"
+# grade/base_pins.tcl is generated from the routed base revision's DEF and
+# committed, so that the grade's layout does not wait for the base's.
+.PHONY: grade-pins
+grade-pins: final
+	python3 scripts/pin_placement.py $(RESULTS)/6_final.def grade/base_pins.tcl \
+	  --source "the routed base revision (make grade-pins)"
 
 # ----------------------------------------------------------------------------
 # Synthesis and layout
