@@ -38,7 +38,7 @@ FLOW_CONFIG ?= flow/config.mk
 # gave the mended netlist 1,747 tree buffers and 2,182 hold buffers, mostly
 # on scan inputs between neighbours of a chain, and 62,755 placed cells
 # against the goal of 62,500; with 20, 1,719 and 1,740 (62,302 cells). The
-# grade keeps the default (grade.mk). The flow takes the netlist as given.
+# grade takes the same rule. The flow takes the netlist as given.
 # Its own synthesis targets are marked old (-o) so that a later call does not
 # rebuild the stages before it.
 TREE_ARGS ?= -latency_as_skew -sink_clustering_size 20
