@@ -1515,16 +1515,16 @@ Spare                 Role                            Place (um)    Connections
                                                                     D=metal_eco_fence_d_2, SI=metal_eco_fence_qn_1
 ``spare_17_sdfh_0``   fence_q[3]                      87.4, 140.4   CLK=_015195_, SE=scan_en_0_leaf_0, QN=metal_eco_fence_qn_3,
                                                                     D=metal_eco_fence_d_3, SI=metal_eco_fence_qn_2
-``spare_15_sdfh_0``   fence_hold_q[0]                 139.9, 158.5  CLK=clknet_leaf_13_pclk, SE=scan_en_0_leaf_0,
+``spare_15_sdfh_0``   fence_hold_q[0]                 139.9, 158.5  CLK=clknet_leaf_5_pclk, SE=scan_en_0_leaf_0,
                                                                     QN=metal_eco_fence_hold_qn_0, D=metal_eco_fence_hold_d_0,
                                                                     SI=_005275_
-``spare_15_sdfh_1``   fence_hold_q[1]                 141.2, 158.5  CLK=clknet_leaf_13_pclk, SE=scan_en_0_leaf_0,
+``spare_15_sdfh_1``   fence_hold_q[1]                 141.2, 158.5  CLK=clknet_leaf_5_pclk, SE=scan_en_0_leaf_0,
                                                                     QN=metal_eco_fence_hold_qn_1, D=metal_eco_fence_hold_d_1,
                                                                     SI=metal_eco_fence_hold_qn_0
-``spare_15_sdfh_2``   fence_hold_q[2]                 142.6, 158.5  CLK=clknet_leaf_13_pclk, SE=scan_en_0_leaf_0,
+``spare_15_sdfh_2``   fence_hold_q[2]                 142.6, 158.5  CLK=clknet_leaf_5_pclk, SE=scan_en_0_leaf_0,
                                                                     QN=metal_eco_fence_hold_qn_2, D=metal_eco_fence_hold_d_2,
                                                                     SI=metal_eco_fence_hold_qn_1
-``spare_15_sdfh_3``   fence_hold_q[3]                 143.9, 158.8  CLK=clknet_leaf_13_pclk, SE=scan_en_0_leaf_0,
+``spare_15_sdfh_3``   fence_hold_q[3]                 143.9, 158.8  CLK=clknet_leaf_5_pclk, SE=scan_en_0_leaf_0,
                                                                     QN=metal_eco_fence_hold_qn_3, D=metal_eco_fence_hold_d_3,
                                                                     SI=metal_eco_fence_hold_qn_2
 ``spare_18_buf_0``    shadow bank clock, at the bank  148.2, 106.4  A=metal_eco_fence_shadow_clk_trunk,
@@ -1534,7 +1534,7 @@ Spare                 Role                            Place (um)    Connections
                                                                     Y=metal_eco_fence_term_2
 ``spare_18_nor2_0``   lane_q[3] fenced                144.7, 106.4  A=_001238_, B=metal_eco_fence_shadow_qn_3,
                                                                     Y=metal_eco_fence_term_3
-``spare_18_or2_0``    lanes 2 and 3 fenced            145.8, 106.9  A=metal_eco_fence_term_2, B=metal_eco_fence_term_3,
+``spare_18_or2_0``    lanes 2 and 3 fenced            146.1, 106.9  A=metal_eco_fence_term_2, B=metal_eco_fence_term_3,
                                                                     Y=metal_eco_fence_upper
 ``spare_18_inv_1``    fence_shadow_q[0] true output   145.0, 106.4  A=metal_eco_fence_shadow_qn_0, Y=metal_eco_fence_shadow_q_0
 ``spare_18_inv_0``    fence_shadow_q[1] true output   144.9, 106.7  A=metal_eco_fence_shadow_qn_1, Y=metal_eco_fence_shadow_q_1
@@ -1573,7 +1573,7 @@ Spare                 Role                            Place (um)    Connections
                                                                     Y=metal_eco_free_d_0
 ``spare_07_ao21_1``   free_q[1] fence mask            130.1, 66.2   A1=_045063_, A2=metal_eco_fence_shadow_qn_1,
                                                                     Y=metal_eco_free_d_1
-``spare_15_ao22_0``   free_q[2] fence mask            142.7, 158.8  A1=net5329, A2=metal_eco_fence_shadow_qn_2,
+``spare_15_ao22_0``   free_q[2] fence mask            142.7, 158.8  A1=_046970_, A2=metal_eco_fence_shadow_qn_2,
                                                                     Y=metal_eco_free_d_2
 ``spare_08_ao21_1``   free_q[3] fence mask            167.1, 71.8   A1=_052236_, A2=metal_eco_fence_shadow_qn_3,
                                                                     Y=metal_eco_free_d_3
@@ -1657,7 +1657,7 @@ Spare                 Role                            Place (um)    Connections
                                                                     Y=metal_eco_buffer_state_d_2_1_0
 ``spare_08_ao22_0``   lane 2 buffer_state[1][1]       167.2, 71.5   A1=_053731_, A2=metal_eco_buffer_keep_2_1,
                                                                     Y=metal_eco_buffer_state_d_2_1_1
-``spare_10_inv_0``    load_we[3] true output          200.9, 58.0   A=_005250_, Y=metal_eco_load_we_3
+``spare_10_inv_1``    load_we[3] true output          201.1, 58.3   A=_005250_, Y=metal_eco_load_we_3
 ``spare_10_nor2_0``   lane 3 cut load                 200.3, 58.6   A=_000730_, B=metal_eco_load_we_3, Y=metal_eco_cut_load_3
 ``spare_10_nand2_0``  lane 3 buffer 0 kept            200.8, 58.6   A=metal_eco_cut_load_3, B=_005967_,
                                                                     Y=metal_eco_buffer_keep_3_0
@@ -1667,9 +1667,9 @@ Spare                 Role                            Place (um)    Connections
                                                                     Y=metal_eco_buffer_state_d_3_0_1
 ``spare_16_nand2_0``  lane 3 buffer 1 kept            197.3, 122.8  A=metal_eco_cut_load_3, B=_028606_,
                                                                     Y=metal_eco_buffer_keep_3_1
-``spare_10_and2_1``   lane 3 buffer_state[1][0]       202.1, 58.6   A=_052331_, B=metal_eco_buffer_keep_3_1,
+``spare_10_ao21_1``   lane 3 buffer_state[1][0]       201.8, 58.3   A1=_052331_, A2=metal_eco_buffer_keep_3_1,
                                                                     Y=metal_eco_buffer_state_d_3_1_0
-``spare_10_ao21_1``   lane 3 buffer_state[1][1]       201.8, 58.3   A1=_052332_, A2=metal_eco_buffer_keep_3_1,
+``spare_10_and2_1``   lane 3 buffer_state[1][1]       202.1, 58.6   A=_052332_, B=metal_eco_buffer_keep_3_1,
                                                                     Y=metal_eco_buffer_state_d_3_1_1
 ``spare_08_buf_0``    shadow bank scan output         168.3, 72.1   A=metal_eco_fence_shadow_qn_3,
                                                                     Y=metal_eco_fence_shadow_scan_out
@@ -1688,7 +1688,6 @@ Base pin                                             New net
 ``u_loader.free_q[3]$_DFF_P_/D``                     metal_eco_free_d_3
 ``u_regs.prdata_q[4]$_DFFE_PP_/D``                   metal_eco_prdata_d_4
 ``u_regs.prdata_q[5]$_DFFE_PP_/D``                   metal_eco_prdata_d_5
-``u_regs.prdata_q[5]$_DFFE_PP_/SI``                  metal_eco_fence_qn_3
 ``u_regs.prdata_q[6]$_DFFE_PP_/D``                   metal_eco_prdata_d_6
 ``u_regs.prdata_q[7]$_DFFE_PP_/D``                   metal_eco_prdata_d_7
 ``u_loader.load_done_q[0]$_DFF_P_/D``                metal_eco_load_done_d_0
@@ -1712,6 +1711,7 @@ Base pin                                             New net
 ``g_lane[3].u_lane.buffer_state[0][1]$_DFFE_PP_/D``  metal_eco_buffer_state_d_3_0_1
 ``g_lane[3].u_lane.buffer_state[1][0]$_DFFE_PP_/D``  metal_eco_buffer_state_d_3_1_0
 ``g_lane[3].u_lane.buffer_state[1][1]$_DFFE_PP_/D``  metal_eco_buffer_state_d_3_1_1
+``hold4155/A``                                       metal_eco_fence_qn_3
 ``u_regs.ctrl_q[2]$_DFFE_PP_/SI``                    metal_eco_fence_hold_qn_3
 ``u_regs.shadow_q[1]$_DFFE_PP_/SI``                  metal_eco_fence_shadow_scan_out
 ===================================================  ===============================
@@ -1725,18 +1725,18 @@ the fill and every cell are unchanged, and so are M1, V7, M8 and M9.
 Layer  Start only  Final only  Nets
 =====  ==========  ==========  ====
 M1              0           0     0
-V1            361         459   200
-M2            637         777   205
-V2            487         766   203
-M3            472         842   205
-V3            186         601   190
-M4            189         732   190
-V4             85         510   162
-M5            109         879   163
-V5             33         396   136
-M6             37         392   136
-V6             28         337    80
-M7             16         175    80
+V1            356         449   199
+M2            622         740   200
+V2            466         739   197
+M3            442         812   199
+V3            164         591   182
+M4            174         738   183
+V4             76         529   165
+M5            133         926   166
+V5             52         412   133
+M6             54         426   133
+V6             30         371    91
+M7             18         189    91
 V7              0           0     0
 M8              0           0     0
 V8              0           0     0
@@ -1781,7 +1781,10 @@ value. The checks below follow from that.
 * Every block sent comes out, and BLOCKS_IN, BLOCKS_OUT and SYNC_ERRORS
   match the traffic when it has drained.
 
-The tests are listed in the table, in the order of the configuration.
+The tests are listed in the table, in the order of the configuration. The
+last two, the cut runs, stand in a bench of their own
+(``tests/fence/fence_cut_tb.sv``) with the same sender and checks, which the
+configuration lists as a second extra bench.
 
 ==============  ===============================================  ================================================
 Test            Stimulus                                         Checks beyond every record
