@@ -195,6 +195,14 @@ def build(patch):
     patch.connect(gate, "A", header)
     patch.connect(gate, "B", hit)
     patch.connect(gate, "Y", cut)
+    # The cut's OR terms sit ahead of registers with a synchronous reset,
+    # so the cut that they take is held off by rst
+    not_reset = patch.anchor("~rst", rst, shadow_island, polarity=False)
+    gate, (first, second) = patch.take_and(shadow_island, "fence_cut out of reset")
+    cut_run = patch.new_net("fence_cut_run")
+    patch.connect(gate, first, cut)
+    patch.connect(gate, second, not_reset)
+    patch.connect(gate, "Y", cut_run)
     gate = patch.take("nand2", shadow_island, "fence_cut, inverted")
     cut_not = patch.new_net("fence_cut_n")
     patch.connect(gate, "A", header)
@@ -342,7 +350,7 @@ def build(patch):
         lane_true = true_value(f"lane_q[{lane}]", f"u_loader.lane_q[{lane}]", patch.where(done))
         gate = patch.take("ao21", patch.where(done), f"load_done_q[{lane}] cut")
         net = patch.new_net(f"load_done_d_{lane}")
-        patch.connect(gate, "A1", cut)
+        patch.connect(gate, "A1", cut_run)
         patch.connect(gate, "A2", lane_true)
         patch.connect(gate, "B", old)
         patch.connect(gate, "Y", net)
@@ -351,8 +359,8 @@ def build(patch):
     old = pin_net(errors, "D")
     gate = patch.take("ao21", patch.where(errors), "count_sync_error_q cut")
     net = patch.new_net("count_sync_error_d")
-    patch.connect(gate, "A1", cut)
-    patch.connect(gate, "A2", cut)
+    patch.connect(gate, "A1", cut_run)
+    patch.connect(gate, "A2", cut_run)
     patch.connect(gate, "B", old)
     patch.connect(gate, "Y", net)
     patch.connect(errors, "D", net)
