@@ -190,18 +190,19 @@ def build(patch):
         patch.connect(gate, "A", pin_net(head_valid, "QN"))
         patch.connect(gate, "B", pin_net(register("u_loader.head_sob_q"), "QN"))
         patch.connect(gate, "Y", header)
-    gate = patch.take("and2", shadow_island, "fence_cut")
-    cut = patch.new_net("fence_cut")
-    patch.connect(gate, "A", header)
-    patch.connect(gate, "B", hit)
-    patch.connect(gate, "Y", cut)
     # The cut's OR terms sit ahead of registers with a synchronous reset,
-    # so the cut that they take is held off by rst
-    not_reset = patch.anchor("~rst", rst, shadow_island, polarity=False)
-    gate, (first, second) = patch.take_and(shadow_island, "fence_cut out of reset")
-    cut_run = patch.new_net("fence_cut_run")
-    patch.connect(gate, first, cut)
+    # so the header that makes the cut is held off by rst, by the header
+    # registers, and the AND2 of the bank's island drives the cut's wires
+    not_reset = patch.anchor("~rst", rst, patch.where(head_valid), polarity=False)
+    gate, (first, second) = patch.take_and(patch.where(head_valid), "header_beat out of reset")
+    header_run = patch.new_net("header_beat_run")
+    patch.connect(gate, first, header)
     patch.connect(gate, second, not_reset)
+    patch.connect(gate, "Y", header_run)
+    gate = patch.take("and2", shadow_island, "fence_cut")
+    cut_run = patch.new_net("fence_cut_run")
+    patch.connect(gate, "A", header_run)
+    patch.connect(gate, "B", hit)
     patch.connect(gate, "Y", cut_run)
     gate = patch.take("nand2", shadow_island, "fence_cut, inverted")
     cut_not = patch.new_net("fence_cut_n")
