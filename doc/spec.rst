@@ -1467,8 +1467,8 @@ Each hazard of the change is listed with the test or run that shows it.
 10.5 Spares used and layers changed
 -----------------------------------
 
-The fix uses 99 of the 460 spares of the layout of run meco4: 12
-flip-flops, 31 gates for LANE_FENCE, 45 gates for the cut in a fenced lane,
+The fix uses 100 of the 460 spares of the layout of run meco4: 12
+flip-flops, 31 gates for LANE_FENCE, 48 gates for the cut in a fenced lane,
 four buffers behind ``pwdata[7:4]``, two buffers that clock the shadow bank,
 one buffer that carries the scan chain out of it, and two hold delay cells.
 The placement follows four rules:
@@ -1545,8 +1545,10 @@ Spare                 Role                            Place (um)    Connections
 ``spare_18_ao21_0``   fence_hit                       146.5, 106.1  A1=_025949_, A2=metal_eco_fence_lower,
                                                                     B=metal_eco_fence_hit_upper, Y=metal_eco_fence_hit
 ``spare_13_nor2_1``   header_beat                     30.6, 128.2   A=_005599_, B=_005598_, Y=metal_eco_header_beat
-``spare_18_and2_0``   fence_cut                       145.8, 106.7  A=metal_eco_header_beat, B=metal_eco_fence_hit,
-                                                                    Y=metal_eco_fence_cut
+``spare_13_and2_0``   header_beat out of reset        31.2, 128.2   A=metal_eco_header_beat, B=net2861,
+                                                                    Y=metal_eco_header_beat_run
+``spare_18_and2_0``   fence_cut                       145.8, 106.7  A=metal_eco_header_beat_run, B=metal_eco_fence_hit,
+                                                                    Y=metal_eco_fence_cut_run
 ``spare_18_nand2_0``  fence_cut, inverted             145.1, 106.7  A=metal_eco_header_beat, B=metal_eco_fence_hit,
                                                                     Y=metal_eco_fence_cut_n
 ``spare_17_or2_0``    loader_enable                   89.3, 140.7   A=_005277_, B=metal_eco_fence_hit,
@@ -1608,16 +1610,16 @@ Spare                 Role                            Place (um)    Connections
                                                                     Y=metal_eco_prdata_d_6
 ``spare_15_ao21_1``   prdata_q[7] fence term          142.4, 158.8  A1=metal_eco_ctrl_read, A2=metal_eco_fence_q_3, B=_045133_,
                                                                     Y=metal_eco_prdata_d_7
-``spare_05_ao21_0``   load_done_q[0] cut              95.3, 62.4    A1=metal_eco_fence_cut, A2=_019982_, B=_047448_,
+``spare_05_ao21_0``   load_done_q[0] cut              95.3, 62.4    A1=metal_eco_fence_cut_run, A2=_019982_, B=_047448_,
                                                                     Y=metal_eco_load_done_d_0
-``spare_05_ao21_1``   load_done_q[1] cut              94.9, 62.4    A1=metal_eco_fence_cut, A2=_027085_, B=_045060_,
+``spare_05_ao21_1``   load_done_q[1] cut              94.9, 62.4    A1=metal_eco_fence_cut_run, A2=_027085_, B=_045060_,
                                                                     Y=metal_eco_load_done_d_1
-``spare_21_ao21_1``   load_done_q[2] cut              203.7, 114.8  A1=metal_eco_fence_cut, A2=_019983_, B=_047108_,
+``spare_21_ao21_1``   load_done_q[2] cut              203.7, 114.8  A1=metal_eco_fence_cut_run, A2=_019983_, B=_047108_,
                                                                     Y=metal_eco_load_done_d_2
-``spare_07_ao21_0``   load_done_q[3] cut              129.4, 66.4   A1=metal_eco_fence_cut, A2=_027286_, B=_051886_,
+``spare_07_ao21_0``   load_done_q[3] cut              129.4, 66.4   A1=metal_eco_fence_cut_run, A2=_027286_, B=_051886_,
                                                                     Y=metal_eco_load_done_d_3
-``spare_06_ao21_0``   count_sync_error_q cut          133.4, 36.5   A1=metal_eco_fence_cut, A2=metal_eco_fence_cut, B=_050491_,
-                                                                    Y=metal_eco_count_sync_error_d
+``spare_06_ao21_0``   count_sync_error_q cut          133.4, 36.5   A1=metal_eco_fence_cut_run, A2=metal_eco_fence_cut_run,
+                                                                    B=_050491_, Y=metal_eco_count_sync_error_d
 ``spare_20_nor2_0``   lane 0 cut load                 84.6, 103.4   A=_000727_, B=net1457, Y=metal_eco_cut_load_0
 ``spare_20_nand2_0``  lane 0 buffer 0 kept            84.9, 103.4   A=metal_eco_cut_load_0, B=_005970_,
                                                                     Y=metal_eco_buffer_keep_0_0
@@ -1725,26 +1727,26 @@ the fill and every cell are unchanged, and so are M1, V7, M8 and M9.
 Layer  Start only  Final only  Nets
 =====  ==========  ==========  ====
 M1              0           0     0
-V1            356         449   199
-M2            622         740   200
-V2            466         739   197
-M3            442         812   199
-V3            164         591   182
-M4            174         738   183
-V4             76         529   165
-M5            133         926   166
-V5             52         412   133
-M6             54         426   133
-V6             30         371    91
-M7             18         189    91
+V1            359         455   202
+M2            632         745   204
+V2            473         725   201
+M3            462         817   202
+V3            177         580   185
+M4            178         754   186
+V4             78         565   166
+M5            136         936   167
+V5             54         410   136
+M6             58         446   136
+V6             34         411   102
+M7             20         211   102
 V7              0           0     0
 M8              0           0     0
 V8              0           0     0
 M9              0           0     0
 =====  ==========  ==========  ====
 
-The changed layers are V1 to M7. Only the 100 nets whose pins changed lose
-their wires, and the router lays them and the 99 new nets on M2 to M7, the
+The changed layers are V1 to M7. Only the 101 nets whose pins changed lose
+their wires, and the router lays them and the 100 new nets on M2 to M7, the
 signal layers of the block. Nets that gain a pin lose their old wiring on
 M5 to M7 as well, so a fix held to fewer layers would need the router to
 keep the old wiring of a touched net and add only its new branch, which the
