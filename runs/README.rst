@@ -56,6 +56,10 @@ rel6    626c7f6  release sign-off    +121   0      +9     0         0      62,34
 rel6    626c7f6  release, ECO        +121   0      +9     0         0      62,437     26,427 (60.1%)
 rel6    626c7f6  release, metal ECO  +123   0      +5     0         0      62,437     26,426 (60.1%)
 rel6    626c7f6  release, 1050       +32    0      +9     0         0      64,086     26,550 (60.4%)
+r7      d34441f  whole sign-off      +122   0      +8     0         0      62,284     26,427 (60.1%)
+eco4    d34441f  ECO, sign-off       +122   0      +8     0         0      62,378     26,437 (60.1%)
+meco4   e82959b  metal ECO sign-off  +107   0      +6     0         0      62,378     26,437 (60.1%)
+g3      d34441f  1050, sign-off      +50    0      +7     0         0      64,104     26,573 (60.4%)
 ======  =======  ==================  =====  =====  =====  ========  =====  =========  =================
 
 2. Records
@@ -122,6 +126,11 @@ registers; it is kept for its cell count only.
   and the two faults that a first sign-off run found (the bench's reload
   after a core reset, the pin places); SIGNOFF PASS at 0.952 ns, recorded
   in ``signoff.csv``.
+* ``r7.rst``: runs r7, eco4, meco4 and g3, the reload mend on every level
+  and the cut in a fenced lane on the metal-only revision and the grade;
+  the base layouts that missed the die or the placed-cell goal and the leaf
+  clusters that met it, the spare maps that missed setup, the grade's pins;
+  SIGNOFF PASS on all four levels, recorded in ``signoff.csv``.
 * ``rel6.rst``: release 1.3 from clean clones beside the locked limits, one
   ``make signoff`` call (commit 693cd71) and one ``make release`` call
   (commit 626c7f6, after a first one at 693cd71 failed the grade's spare
