@@ -32,9 +32,9 @@ clk, pclk  100 MHz     tester-driven                              shift
 =========  ==========  =========================================  ==========
 
 ``rst_n`` and ``presetn`` are asynchronous inputs, synchronized inside the
-block for assertion and release. Each must stay low for at least 4 cycles of
-its running clock. Either may be applied alone; the interface specification
-(section 4) gives what each does.
+block for assertion and release. Each must stay low for at least the time
+given in the interface specification (section 4). Either may be applied
+alone; the interface specification (section 4) gives what each does.
 
 The chip balances its clock tree against the block's insertion delay at each
 clock port, which the table gives from the project's clock check on run r5
