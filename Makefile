@@ -65,6 +65,7 @@ include tools/metal_eco.mk
 include tools/spares.mk
 include grade/grade.mk
 include tests/reload/reload.mk
+include tests/counters/counters.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -148,7 +149,7 @@ ci-flow: synth check-floorplan test-check-floorplan early
 
 .PHONY: ci model-test bench bench-eco bench-metal bench-grade
 ci: model-test bench bench-eco bench-metal bench-grade test-fence-bench test-grade-reload test-reset-reload \
-    test-fence-cut xcheck ci-flow equiv-place \
+    test-fence-cut test-sync-errors xcheck ci-flow equiv-place \
     test-check-spares test-compare-wiring
 
 model-test:
